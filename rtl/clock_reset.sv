@@ -133,7 +133,9 @@ module clock_reset (
   // PORT RESETS
   // A soft reset clears port_enable, which resets the core side of the FIFO at
   // once and asserts the port's own reset_sync at the same moment, so both
-  // sides of the crossing are in reset together.
+  // sides of the crossing are in reset together. In test mode the port
+  // synchronizers take rst_n as well, so that shifting a 0 through
+  // port_enable clears no scan flop.
   logic [5:0] port_enable;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -149,7 +151,7 @@ module clock_reset (
 
   reset_sync u_rxa_reset (
     .clk        (clk_rxa),
-    .rst_n      (port_enable[0]),
+    .rst_n      (port_core_rst_n[0]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[0])
@@ -157,7 +159,7 @@ module clock_reset (
 
   reset_sync u_rxb_reset (
     .clk        (clk_rxb),
-    .rst_n      (port_enable[1]),
+    .rst_n      (port_core_rst_n[1]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[1])
@@ -165,7 +167,7 @@ module clock_reset (
 
   reset_sync u_host_in_reset (
     .clk        (clk_host),
-    .rst_n      (port_enable[2]),
+    .rst_n      (port_core_rst_n[2]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[2])
@@ -173,7 +175,7 @@ module clock_reset (
 
   reset_sync u_txa_reset (
     .clk        (clk_half),
-    .rst_n      (port_enable[3]),
+    .rst_n      (port_core_rst_n[3]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[3])
@@ -181,7 +183,7 @@ module clock_reset (
 
   reset_sync u_txb_reset (
     .clk        (clk_half),
-    .rst_n      (port_enable[4]),
+    .rst_n      (port_core_rst_n[4]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[4])
@@ -189,7 +191,7 @@ module clock_reset (
 
   reset_sync u_host_out_reset (
     .clk        (clk_host),
-    .rst_n      (port_enable[5]),
+    .rst_n      (port_core_rst_n[5]),
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n[5])

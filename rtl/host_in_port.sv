@@ -60,7 +60,7 @@ module host_in_port
   logic [11:0] index;
   logic [31:0] crc_in;
   logic [31:0] crc_out;
-  logic [31:0] word_next;
+  logic [3:0][7:0] word_next;
   logic [10:0] length_now;
   logic length_bad_now;
   logic is_data_byte;
@@ -81,9 +81,12 @@ module host_in_port
     .crc_next (crc_out)
   );
 
+  // Select whole bytes rather than an indexed part select of bits. Yosys reads
+  // the part select as a shift by a negative offset, which Verilator then gets
+  // wrong in the Verilog that Yosys writes.
   always_comb begin
     word_next = word;
-    word_next[{~index[1:0], 3'b000} +: 8] = capture_data;
+    word_next[~index[1:0]] = capture_data;
   end
 
   assign length_now = {length_high, capture_data};

@@ -83,7 +83,7 @@ module rx_port
   logic accept;
   logic cut;
   logic [31:0] crc_out;
-  logic [31:0] word_next;
+  logic [3:0][7:0] word_next;
   logic [10:0] length_now;
   logic length_bad_now;
   logic is_data_byte;
@@ -101,9 +101,12 @@ module rx_port
     .crc_next (crc_out)
   );
 
+  // Select whole bytes rather than an indexed part select of bits. Yosys reads
+  // the part select as a shift by a negative offset, which Verilator then gets
+  // wrong in the Verilog that Yosys writes.
   always_comb begin
     word_next = word;
-    word_next[{~byte_count[1:0], 3'b000} +: 8] = byte_data;
+    word_next[~byte_count[1:0]] = byte_data;
   end
 
   // A PLCW frame needs its two data bytes, so protocol frames must have FL of at least 6.

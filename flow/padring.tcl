@@ -18,10 +18,11 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset $ring_offset
 
 # PADS
-# Each slot of a side gets an equal share of the row, and its pad is centred
-# in it, so the gaps between pads are at least 6.9 um and take fillers. A slot
-# name maps to its pad instance: host_fwd_data[3] to pad_host_fwd_data_3,
-# a supply slot on the north side to pad_vdd_n and so on.
+# Each slot of a side gets an equal share of the row and its pad is centred
+# in it. Pad edges are rounded to whole microns, because the narrowest I/O
+# filler is 1 um wide. The gaps are then 6 um or more, so no pad abuts
+# another. A slot name maps to its pad instance: host_fwd_data[3] to
+# pad_host_fwd_data_3, a supply slot on the north side to pad_vdd_n.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -41,21 +42,54 @@ foreach side {north south west east} {
     } else {
       set name "pad_[string map {[ _ ] {}} $slot]"
     }
-    set offset [expr {$row_start + $index * $pitch + ($pitch - $pad_width) / 2}]
     if {[$block findInst $name] eq "NULL"} {
       utl::error FLW 740 "No pad instance $name for ring slot $slot."
     }
+    set offset [expr {$row_start + round($index * $pitch + ($pitch - $pad_width) / 2)}]
     place_pad -row $row_name($side) -location $offset $name
     incr index
   }
 }
 
-# CORNERS, FILLERS, BOND PADS
+# CORNERS AND FILLERS
 place_corners sg13g2_Corner
 foreach side {north south west east} {
   place_io_fill -row $row_name($side) sg13g2_Filler10000 sg13g2_Filler4000 \
     sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 sg13g2_IOPad* -offset {5.0 -70.0}
+
+# BOND PADS
+# Every pad gets a 70 um bond pad outside it.
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend pads [$inst getName]
+  }
+}
+place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
+
+# PORTS
+# Each signal port is a Metal5 pin on its pad's outer pin, where the bond pad
+# joins it. place_bondpad leaves it on the bond pad's TopMetal2, and no signal
+# net may rise above Metal5. Supply ports stay on their bond pads.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_IOPad* [$master getName]] || [[$iterm getMTerm] getName] ne "pad"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+  }
+}
 remove_io_rows

@@ -4,7 +4,8 @@ design = "design.json"
 [files]
 synth = "build/chip/results/ihp-sg13g2/leatherback_chip/base/1_2_yosys.v"
 odb = "build/chip/results/ihp-sg13g2/leatherback_chip/base/6_final.odb"
-gds = "build/chip/results/ihp-sg13g2/leatherback_chip/base/6_final.gds"
+# The flow's GDS with the seal ring and fill added (make chip-seal).
+gds = "build/chip/results/ihp-sg13g2/leatherback_chip/base/leatherback_chip.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +19,7 @@ sdc = ["constraints/chip_shift.sdc"]
 [[macro]]
 name = "leatherback_core"
 lef = "build/core/views/leatherback_core.lef"
-gds = "build/core/results/ihp-sg13g2/leatherback_core/base/6_final.gds"
+gds = "build/core/views/leatherback_core.gds"
 lib = { slow = "build/core/views/leatherback_core_slow.lib", fast = "build/core/views/leatherback_core_fast.lib", typical = "build/core/views/leatherback_core_typ.lib" }
 
 # PORT BUDGETS

@@ -6,13 +6,14 @@ SHELL = /bin/bash
 CORE_CFG = signoff/leatherback_core.toml
 CHIP_CFG = signoff/leatherback_chip.toml
 
-.PHONY: help ci bench bench-core
+.PHONY: help ci bench bench-core signoff chip-signoff
 
 help:
 	@echo "make ci         what CI runs: bench of both levels, mutants, core placement, floorplan check, early sign-off"
 	@echo "make bench      the chip testbench under sign-off"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make core-place the core through global placement"
+	@echo "make signoff    both levels to GDS, sign-off at each level and the project's own checks (hours)"
 
 # BENCH
 bench:
@@ -31,5 +32,18 @@ ci:
 	$(MAKE) core-early
 	$(MAKE) chip-early
 
+# SIGN-OFF
+# Both levels from the sources to GDS, the command at each level, then the
+# project's own checks. make -k runs every part and reports each failure.
+OWN_CHECKS = check-floorplan-final scan-shift reset-x chip-tm2 flat-timing board-sheet pad-list
+
+signoff: core-signoff core-views chip-signoff $(OWN_CHECKS)
+
+chip-signoff: chip-seal
+	signoff run $(CHIP_CFG) --out build/signoff/leatherback_chip
+
 include flow/flow.mk
+include flow/chip_targets.mk
+include scripts/checks.mk
+include scripts/timing.mk
 include model/model.mk

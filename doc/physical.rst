@@ -89,7 +89,7 @@ The Metal5 straps cross the SRAMs' upright Metal4 supply pins (``VDD!``, ``VDDAR
 
 On this kit Metal5 runs horizontally, parallel to the rails, so Metal5 and Metal1 never cross and the rails reach TopMetal1 by via stacks through Metal5. A Metal5 strap that lies over a rail of the other net blocks that rail's stacks, and pdngen then stops on the unconnected rail (PDN-0179). Every Metal5 strap is therefore placed in the middle of a row (offset 1.89 um), and its pitch is a whole number of row pairs (5 x 7.56 um), so that no strap covers a rail. The straps take about 15% of the Metal5 tracks over the logic.
 
-The chip adds a core ring of TopMetal1 and TopMetal2, 10 um wide, joined to the supply pads, and TopMetal2 straps 10 um wide on an 80 um pitch across the core, which connect down to the core's TopMetal1 pins. Parallel TopMetal2 lines wider than 5 um stand at least 5 um apart (TM2.bR), in the ring too.
+The chip's core ring is two TopMetal1 lines 9 um wide and 2.5 um apart, 3.5 um outside the core block. Both lines are on TopMetal1 so that TopMetal2 can cross the outer line to reach the inner one. Every pad's core supply rail and every wide I/O filler is joined to the ring by TopMetal2. Across the core, 18 pairs of TopMetal2 straps 10 um wide run east to west on a 93.16 um pitch (the west and east pad pitch), between the pads' own TopMetal2 connections, and a macro grid joins them to the core's TopMetal1 pins. The two straps of a pair stand 5 um apart, which keeps the kit's TM2.bR rule for wide parallel lines. A TopMetal2 ring was not possible, because straps from the pads and from the core would both have to cross its outer line.
 
 The 3% static IR drop is split into 1.0% for the chip and 2.0% for the core.
 
@@ -141,6 +141,13 @@ Each interface clock passes a test clock mux beside its pad, and only the ``clk_
 Both modes limit every transition to 0.75 ns with ``set_max_transition`` on the design. The kit's own default is 2.5 ns, under which ``repair_design`` left ``sg13g2_buf_1`` trees with slews of 1 to 1.9 ns on long data nets, which later timing repair had to undo. The limit is not applied separately to clock paths, and no fanout limit is set, since the kit's Liberty already limits fanout to 8.
 
 The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 binds on clocks too) and buffers every 100 um. The constraints are read again after the tree, so that the port budgets count from the registers' mean clock arrival.
+
+Two kinds of sink are tapped off the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each through a buffer of its own beside the sink:
+
+- The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
+- ``clk_half`` passes the divider flop, its clock gate and the test mux before its own tree, and started about 4.3 ns after ``clk_core`` at the slow corner. The tree builder also gave the divider's output a tree of its own, rooted near the core's middle, so that the clock reached the gate beside the divider by way of the middle. The script removes those buffers and clocks the divider early enough that the two clocks' mean arrivals agree.
+
+Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 
 Scan
 ----

@@ -40,6 +40,9 @@ export PDN_TCL = $(FLOW_DIR)/core_pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# A cloned clock gate splits clk_half, and only the original carries the
+# generated clock.
+export SKIP_GATE_CLONING = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -49,6 +52,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_park.tcl
+export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LEATHERBACK_SDC = $(SDC_FILE)

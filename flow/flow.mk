@@ -10,22 +10,47 @@ CHIP_RESULTS = build/chip/results/ihp-sg13g2/leatherback_chip/base
 OPENROAD = openroad -no_init -no_splash -exit
 
 # CORE
-.PHONY: core-synth core-floorplan core-place core-placed-timing core-picture core-early
+.PHONY: core-synth core-floorplan core-place core-cts core-route core-final core-views
+.PHONY: core-signoff core-placed-timing core-picture core-early
+
+# Stages whose inputs are unchanged in content are kept (flow/stamps.py).
+STAMPS = python3 flow/stamps.py
 
 core-synth:
+	$(STAMPS) restore core
 	$(CORE_FLOW) synth
+	$(STAMPS) save core
 
 core-floorplan:
+	$(STAMPS) restore core
 	$(CORE_FLOW) floorplan
+	$(STAMPS) save core
 
 # CI runs the core through placement and timing repair and stops on any of the
 # flow's guards. The repaired database replaces 3_place.odb, so the guards,
 # the early sign-off and the clock tree all start from it.
 core-place:
+	$(STAMPS) restore core
 	$(CORE_FLOW) place place_repair_timing
-	cp $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_RESULTS)/3_place.odb
+	cp -p $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_RESULTS)/3_place.odb
 	LOG_DIR=$(CORE_LOGS) $(OPENROAD) flow/check_place.tcl \
 	  -log build/core/check_place.log
+	$(STAMPS) save core
+
+core-cts: core-place
+	$(STAMPS) restore core
+	$(CORE_FLOW) cts
+	$(STAMPS) save core
+
+core-route: core-cts
+	$(STAMPS) restore core
+	$(CORE_FLOW) route
+	$(STAMPS) save core
+
+core-final: core-route
+	$(STAMPS) restore core
+	$(CORE_FLOW) finish
+	$(STAMPS) save core
 
 core-placed-timing:
 	$(OPENROAD) flow/placed_timing.tcl -log build/core/placed_timing.log
@@ -38,6 +63,25 @@ core-picture:
 core-early: core-place
 	signoff run signoff/leatherback_core.toml --early $(CORE_RESULTS)/3_place.odb \
 	  --out build/signoff-core-early
+
+# The whole sign-off of the core. Its extracted parasitics then give the
+# chip its timing views of the core, one corner a session.
+CORE_SIGNOFF = build/signoff/leatherback_core
+CORE_VIEWS = build/core/views
+
+core-signoff: core-final
+	signoff run signoff/leatherback_core.toml --out $(CORE_SIGNOFF)
+
+core-views:
+	mkdir -p $(CORE_VIEWS)
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(CORE_SIGNOFF)/parasitics/*$$corner*.spef | head -1); \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DIR=$(CORE_VIEWS) VIEW_ODB=$(CORE_RESULTS)/6_final.odb \
+	    $(OPENROAD) flow/core_views.tcl -log $(CORE_VIEWS)/$$corner.log || exit 1; \
+	done
+	VIEWS_DIR=$(CORE_VIEWS) CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(OPENROAD) -log $(CORE_VIEWS)/lef.log <(echo "read_db $(CORE_RESULTS)/6_final.odb; source flow/core_abstract.tcl")
+	cp $(CORE_RESULTS)/6_final.gds $(CORE_VIEWS)/leatherback_core.gds
 
 # CHIP
 .PHONY: chip-netlist chip-synth chip-floorplan chip-early
@@ -62,3 +106,10 @@ chip-early: chip-netlist
 
 check-floorplan: core-place
 	$(OPENROAD) scripts/check_floorplan.tcl -log build/core/check_floorplan.log
+
+# The same targets on the routed core, which also gives its final utilization.
+.PHONY: check-floorplan-final
+
+check-floorplan-final:
+	CHECK_ODB=$(CORE_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  -log build/core/check_floorplan_final.log

@@ -3,10 +3,12 @@
 set ::clock_tree_built 1
 source $::env(LEATHERBACK_SDC)
 
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
+
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Repair buffers join the supply nets.
+# Tap and repair buffers join the supply nets.
 global_connect

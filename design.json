@@ -85,6 +85,7 @@
       "+test=spi",
       "+test=softreset",
       "+test=chipreset",
+      "+test=models",
       "+test=mix +seed=1",
       "+test=mix +seed=2"
     ]

@@ -78,7 +78,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_core",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gobackn",
+      "+test=errors",
+      "+test=buffer",
+      "+test=windows",
+      "+test=spi",
+      "+test=softreset",
+      "+test=chipreset",
+      "+test=models",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

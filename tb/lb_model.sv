@@ -683,6 +683,12 @@ package lb_model_pkg;
           if (8'(rec.target - va[s]) < reach)
             rec.target = report;
         end
+        // An acknowledgement beyond the last frame sent before the go-back moves the
+        // send position past it, although that frame is never sent again.
+        if (gb_valid[s] && !gb_passed[s] && 8'(gb_last[s] - va[s]) < reach) begin
+          gb_passed[s] = 1;
+          gb_pass_t[s] = t;
+        end
         va[s] = report;
         reuse_count[s] = 0;
       end

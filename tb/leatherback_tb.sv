@@ -1348,8 +1348,35 @@ module leatherback_tb;
     expect_reg(REG_HOST_RESERVE, pattern & 32'h1FF, "cut write");
     write_edges(REG_HOST_RESERVE, 32'h0000_00A7, 53);
     expect_reg(REG_HOST_RESERVE, 32'hA7, "long write");
+
+    // accesses past the 63rd edge, and edges while spi_cs_n is high
+    spi_access(8'hC5, REG_ID, 32'h0, 70, value);
+    if (value != ID_VALUE)
+      model.err($sformatf("read of 70 edges: ID reads %08x", value));
+    write_edges(REG_HOST_RESERVE, 32'h0000_015A, 70);
+    expect_reg(REG_HOST_RESERVE, 32'h15A, "write of 70 edges");
+    idle_edges(12);
+    expect_reg(REG_HOST_RESERVE, 32'h15A, "edges with spi_cs_n high");
     write_reg(REG_HOST_RESERVE, 48);
     check_all("spi");
+  endtask
+
+  task automatic idle_edges(int edges);
+    while (spi_busy)
+      #10;
+    spi_busy = 1;
+    for (int k = 0; k < edges; k++) begin
+      spi_mosi = 1'($urandom);
+      #(spi_half);
+      spi_sclk = 1;
+      #(spi_half);
+      spi_sclk = 0;
+      if (spi_miso !== 1'b0)
+        model.err($sformatf("spi_miso is %b on an edge with spi_cs_n high", spi_miso));
+    end
+    spi_mosi = 0;
+    #(spi_gap);
+    spi_busy = 0;
   endtask
 
   function automatic burst start_spam(int count);
@@ -1670,6 +1697,516 @@ module leatherback_tb;
     check_all("chip reset");
   endtask
 
+  // RUN: MODEL CASES
+
+  // Frames of session s that started on channel ch from t on, by number, with an "e"
+  // after expedited ones.
+  function automatic string sent_since(int ch, int s, realtime t);
+    string text = "";
+    out_rec log[$] = model.out_log[ch].items;
+    foreach (log[i])
+      if (log[i].session == s && log[i].start_t >= t) begin
+        text = {text, $sformatf(" %0d", log[i].seq)};
+        if (log[i].qos)
+          text = {text, "e"};
+      end
+    return text;
+  endfunction
+
+  function automatic string numbers(bit [7:0] first, int count);
+    string text = "";
+    for (int i = 0; i < count; i++)
+      text = {text, $sformatf(" %0d", 8'(first + 8'(i)))};
+    return text;
+  endfunction
+
+  task automatic expect_sent(int ch, int s, realtime t, string expected, string where);
+    string seen = sent_since(ch, s, t);
+    if (seen != expected)
+      model.err($sformatf("%s: frames%s left, expected%s", where, seen, expected));
+  endtask
+
+  // Pages released by an acknowledgement or a flush reach the free list through the
+  // free walk, one frame after another, so the count is polled for a while.
+  task automatic wait_all_free(realtime limit_us, string where);
+    realtime stop = $realtime + limit_us * 1000.0;
+    realtime start = $realtime;
+    bit [31:0] value;
+    do
+      read_reg(REG_FREE_PAGES, value);
+    while (value != TOTAL_PAGES && $realtime < stop);
+    if (value != TOTAL_PAGES)
+      model.err($sformatf("%s: FREE_PAGES reads %0d after %0.1f us, expected %0d", where, value,
+                          ($realtime - start) / 1000.0, TOTAL_PAGES));
+    else if ($realtime - start > 7000.0)
+      $display("%s: FREE_PAGES reached %0d after %0.1f us", where, TOTAL_PAGES,
+               ($realtime - start) / 1000.0);
+  endtask
+
+  // Returns once the model has taken a PLCW after the count given.
+  task automatic wait_plcw_taken(int count_before, realtime limit_us);
+    realtime stop = $realtime + limit_us * 1000.0;
+    while (model.cnt_lo[CNT_PLCW_ACCEPTED] + model.cnt_lo[CNT_PLCW_DROPPED] == count_before
+           && $realtime < stop)
+      #(1.0);
+    if ($realtime >= stop)
+      model.err("bench: PLCW never reached the model");
+  endtask
+
+  function automatic int plcws_taken();
+    return model.cnt_lo[CNT_PLCW_ACCEPTED] + model.cnt_lo[CNT_PLCW_DROPPED];
+  endfunction
+
+  // Sends frames of session s from its expected number and waits until they are out.
+  task automatic send_numbered(int s, int count, int length = 20);
+    bit [7:0] n = model.ne[s];
+    for (int i = 0; i < count; i++)
+      send_host(data_frame(SCID[s], 0, n + 8'(i), length));
+    wait_inputs(10.0 + count * 0.5);
+    wait_sent(s, n + 8'(count), 10.0 + count * 0.5);
+  endtask
+
+  // Acknowledges every frame sent on session s and waits for the pages to return.
+  task automatic ack_all(int s, string where);
+    plcw(model.cfg_chan[s], s, model.vs[s], 0);
+    wait_quiet(30.0, where);
+  endtask
+
+  // M1: a FLUSH write meets the grant of the frame it releases. txa_ready rises k core
+  // cycles from the write's 48th edge. A frame granted before the write reached the
+  // tracker may still leave whole, but it must not count as sent after the flush, and a
+  // later txa_ready can never let out a frame that an earlier one held.
+  task automatic case_flush_grant();
+    bit [7:0] n;
+    int last_left = -100;
+    int first_held = 100;
+    for (int k = -4; k <= 8; k++) begin
+      string where = $sformatf("M1 flush %0d cycles from txa_ready", k);
+      int starts;
+      realtime t_access;
+      set_tx_ready(0, 0);
+      n = model.ne[0];
+      send_host(data_frame(SCID[0], 0, n, 20));
+      wait_inputs(10.0);
+      #(2000.0);
+      starts = model.tx_starts[0];
+      t_access = $realtime;
+      fork
+        write_reg(REG_FLUSH, 0);
+        begin
+          #(4750.0 + k * period_ns);
+          set_tx_ready(0, 1);
+        end
+      join
+      if (last_write_t != t_access + 4750.0)
+        model.err($sformatf("bench: FLUSH took effect at %0.1f ns, not %0.1f ns", last_write_t,
+                            t_access + 4750.0));
+      wait_output_idle(5.0);
+      if (model.tx_starts[0] != starts) begin
+        last_left = k;
+        if (k > first_held)
+          model.err($sformatf("%s: number %0d left, but was held with txa_ready at %0d cycles",
+                              where, n, first_held));
+        model.vs[0] = model.va[0];
+        model.send_next[0] = model.va[0];
+      end else if (first_held == 100)
+        first_held = k;
+      expect_reg(sess_reg(0, SESS_SEQ_STATUS), model.seq_status(0), where);
+    end
+    $display("M1: frame granted before the flush up to txa_ready at %0d cycles from the 48th edge",
+             last_left);
+
+    // the same number is taken again and sent
+    n = model.ne[0];
+    send_numbered(0, 1);
+    ack_all(0, "M1");
+    wait_all_free(30.0, "M1");
+    check_session(0, "M1");
+  endtask
+
+  // A FLUSH write meets the enqueue of the next number. The frame is either queued
+  // before the flush and released by it, or checked against the number the flush sets
+  // and dropped. Expedited frames behind it wait for the flush and are then sent.
+  task automatic case_flush_enqueue();
+    bit [31:0] value;
+    int taken;
+    int dropped;
+    for (int j = 0; j <= 12; j++) begin
+      string where = $sformatf("flush %0d cycles after an enqueue", j);
+      bit [7:0] n = model.ne[0];
+      realtime t_mark;
+      realtime t_first;
+      set_tx_ready(0, 0);
+      for (int i = 0; i < 50; i++)
+        send_host(data_frame(SCID[0], 0, n + 8'(i), 6));
+      wait_inputs(20.0);
+      #(1000.0);
+      t_mark = $realtime;
+      send_host(data_frame(SCID[0], 0, n + 8'd50, 296));
+      send_host(data_frame(SCID[0], 1, 8'd0, 40));
+      send_host(data_frame(SCID[0], 1, 8'd1, 60));
+      @(posedge host_fwd_start);
+      t_first = $realtime;
+
+      // The 300-byte frame ends at t_first + 5990 ns with host_fwd_ready high, and the
+      // write's 48th edge comes j core cycles later.
+      #(1240.0 + j * period_ns);
+      write_reg(REG_FLUSH, 0);
+      if (last_write_t != t_first + 5990.0 + j * period_ns)
+        model.err($sformatf("bench: FLUSH at %0.1f ns, frame end at %0.1f ns", last_write_t,
+                            t_first + 5990.0));
+      set_tx_ready(0, 1);
+      wait_quiet(30.0, where);
+      expect_sent(0, 0, t_mark, " 0e 1e", where);
+      expect_reg(sess_reg(0, SESS_SEQ_STATUS), model.seq_status(0), where);
+    end
+
+    // Each frame of the sweep was queued or dropped for its number, exactly once.
+    read_reg(REG_COUNTERS + 8'(CNT_FRAMES + PORT_HOST), value);
+    taken = value;
+    read_reg(REG_COUNTERS + 8'(CNT_SEQ_DROP), value);
+    dropped = value;
+    if (taken + dropped != model.cnt_lo[CNT_FRAMES + PORT_HOST] + model.cnt_lo[CNT_SEQ_DROP])
+      model.err($sformatf("flush against enqueue: %0d frames queued and %0d dropped, expected %0d together",
+                          taken, dropped, model.cnt_lo[CNT_FRAMES + PORT_HOST]
+                          + model.cnt_lo[CNT_SEQ_DROP]));
+    model.cnt_lo[CNT_FRAMES + PORT_HOST] = taken;
+    model.cnt_hi[CNT_FRAMES + PORT_HOST] = taken;
+    model.cnt_lo[CNT_SEQ_DROP] = dropped;
+    model.cnt_hi[CNT_SEQ_DROP] = dropped;
+    check_all("flush against enqueue");
+  endtask
+
+  // Session 2 releases 30 acknowledged frames while session 0's flush walks 50.
+  task automatic case_release_flush();
+    bit [7:0] n2 = model.ne[2];
+    set_tx_ready(0, 0);
+    for (int i = 0; i < 50; i++)
+      send_host(data_frame(SCID[0], 0, model.ne[0] + 8'(i), 6));
+    send_numbered(2, 30, 6);
+    fork
+      write_reg(REG_FLUSH, 0);
+      begin
+        #(4750.0 - 200.0);
+        send_plcw(1, 2, n2 + 8'd30, 0);
+      end
+    join
+    set_tx_ready(0, 1);
+    wait_rx(10.0);
+    wait_quiet(30.0, "release against flush");
+    wait_all_free(30.0, "release against flush");
+    check_session(0, "release against flush");
+    check_session(2, "release against flush");
+  endtask
+
+  // M2: the acknowledgement timer sends the session back to frame n while the PLCW
+  // that acknowledges n is on its way. Frame n is not sent again, and n + 1 follows.
+  task automatic case_ack_past_position();
+    bit [7:0] n = model.ne[0];
+    int starts = model.tx_starts[0];
+    realtime t_start;
+    realtime t_mark;
+    write_reg(sess_reg(0, SESS_TIMERS), timers_of(0, 1));
+    set_tx_ready(0, 1);
+    send_host(data_frame(SCID[0], 0, n, 20));
+    while (model.tx_starts[0] == starts)
+      #(1.0);
+    set_tx_ready(0, 0);
+    t_start = $realtime;
+    send_host(data_frame(SCID[0], 0, n + 8'd1, 24));
+    #(2500.0);
+    model.goback(0, t_start + 1000.0, 1);
+    write_reg(sess_reg(0, SESS_TIMERS), timers_of(0, 0));
+    t_mark = $realtime;
+    plcw(0, 0, n + 8'd1, 0);
+    set_tx_ready(0, 1);
+    wait_goback(0, 20.0);
+    wait_sent(0, n + 8'd2, 10.0);
+    expect_sent(0, 0, t_mark, numbers(n + 8'd1, 1), "M2");
+    check_session(0, "M2");
+    ack_all(0, "M2");
+    wait_all_free(30.0, "M2");
+    check_counter(CNT_GOBACKS, "M2");
+  endtask
+
+  // M3: an acknowledgement meets a grant while its releases are pending. txa_ready
+  // rises k core cycles after the PLCW's last nibble, first with the send position
+  // sent back to the acknowledged frame, then against a go-back with three releases.
+  task automatic case_pending_release();
+    int first_held = 100;
+    for (int k = 0; k <= 24; k++) begin
+      string where = $sformatf("M3 acknowledgement, txa_ready %0d cycles after", k);
+      bit [7:0] n = model.ne[0];
+      int plcws_before;
+      realtime t_mark;
+      set_tx_ready(0, 1);
+      send_numbered(0, 1);
+      set_tx_ready(0, 0);
+      send_host(data_frame(SCID[0], 0, n + 8'd1, 24));
+      wait_inputs(10.0);
+      #(1000.0);
+      plcw(0, 0, n, 1);
+      t_mark = $realtime;
+      plcws_before = plcws_taken();
+      send_plcw(0, 0, n + 8'd1, 0);
+      wait_plcw_taken(plcws_before, 10.0);
+      #(k * period_ns);
+      set_tx_ready(0, 1);
+      wait_goback(0, 20.0);
+      wait_sent(0, n + 8'd2, 10.0);
+
+      // A resend of n granted before the PLCW was taken may lead, as long as no earlier
+      // txa_ready already held it back.
+      if (sent_since(0, 0, t_mark) == numbers(n, 2) && k < first_held)
+        expect_sent(0, 0, t_mark, numbers(n, 2), where);
+      else
+        expect_sent(0, 0, t_mark, numbers(n + 8'd1, 1), where);
+      if (sent_since(0, 0, t_mark) == numbers(n + 8'd1, 1) && first_held == 100)
+        first_held = k;
+      expect_reg(sess_reg(0, SESS_SEQ_STATUS), model.seq_status(0), where);
+      plcw(0, 0, n + 8'd2, 0);
+    end
+    $display("M3: resend granted before the PLCW was taken up to txa_ready at %0d cycles",
+             first_held - 1);
+
+    for (int k = 0; k <= 16; k++) begin
+      string where = $sformatf("M3 go-back past three releases, txa_ready %0d cycles after", k);
+      bit [7:0] n = model.ne[0];
+      int plcws_before;
+      realtime t_mark;
+      set_tx_ready(0, 1);
+      send_numbered(0, 5);
+      set_tx_ready(0, 0);
+      #(1000.0);
+      t_mark = $realtime;
+      plcws_before = plcws_taken();
+      send_plcw(0, 0, n + 8'd3, 1);
+      wait_plcw_taken(plcws_before, 10.0);
+      #(k * period_ns);
+      set_tx_ready(0, 1);
+      wait_goback(0, 20.0);
+      wait_sent(0, n + 8'd5, 10.0);
+      expect_sent(0, 0, t_mark, numbers(n + 8'd3, 2), where);
+      expect_reg(sess_reg(0, SESS_SEQ_STATUS), model.seq_status(0), where);
+      plcw(0, 0, n + 8'd5, 0);
+    end
+    wait_quiet(20.0, "M3");
+    wait_all_free(30.0, "M3");
+    check_counter(CNT_GOBACKS, "M3");
+  endtask
+
+  // M4: the send window is full and frame n is lost. The go-back resends it at once.
+  task automatic case_window_resend();
+    bit [7:0] n = model.ne[1];
+    realtime t_mark;
+    out_rec first;
+    write_reg(REG_FWD_QUOTA, 200);
+    write_reg(REG_IRQ_ENABLE, IRQ_BITS);
+    for (int i = 0; i < 127; i++)
+      send_host(data_frame(SCID[1], 0, n + 8'(i), 6));
+    wait_inputs(60.0);
+    wait_sent(1, n + 8'd127, 60.0);
+    wait_output_idle(10.0);
+    t_mark = $realtime;
+    plcw(1, 1, n, 1);
+    wait_goback(1, 20.0);
+    wait_sent(1, n + 8'd127, 80.0);
+    expect_sent(1, 1, t_mark, numbers(n, 127), "M4");
+    foreach (model.out_log[1].items[i])
+      if (model.out_log[1].items[i].start_t >= t_mark) begin
+        first = model.out_log[1].items[i];
+        break;
+      end
+    if (first == null || first.start_t > t_mark + 3000.0)
+      model.err($sformatf("M4: resend of %0d did not start within 3 us of the PLCW", n));
+    plcw(1, 1, n + 8'd127, 0);
+    wait_quiet(20.0, "M4");
+    check_irq("M4");
+    wait_all_free(30.0, "M4");
+    write_reg(REG_IRQ_ENABLE, 0);
+    write_reg(REG_FWD_QUOTA, 104);
+  endtask
+
+  // P1: the enqueue of frame B meets the grant of frame A, the last one to send in its
+  // queue. txa_ready rises k core cycles after B's last byte is taken.
+  task automatic case_enqueue_last_frame(bit qos);
+    for (int k = 0; k <= 24; k++) begin
+      string where = $sformatf("P1 class %0d, txa_ready %0d cycles after the enqueue", qos, k);
+      bit [7:0] n = model.ne[0];
+      int queued;
+      realtime t_mark;
+      set_tx_ready(0, 0);
+      t_mark = $realtime;
+      send_host(data_frame(SCID[0], qos, n, 30));
+      wait_inputs(5.0);
+      #(1500.0);
+      queued = model.fwd_exp[0].size();
+      send_host(data_frame(SCID[0], qos, n + 8'd1, 40));
+      while (qos ? model.fwd_exp[0].size() == queued : model.ne[0] != n + 8'd2)
+        #(1.0);
+      #(k * period_ns);
+      set_tx_ready(0, 1);
+      if (qos)
+        wait_quiet(10.0, where);
+      else
+        wait_sent(0, n + 8'd2, 10.0);
+      expect_sent(0, 0, t_mark, qos ? $sformatf(" %0de %0de", n, 8'(n + 8'd1)) : numbers(n, 2),
+                  where);
+      if (!qos)
+        plcw(0, 0, n + 8'd2, 0);
+    end
+    wait_quiet(20.0, "P1");
+    check_counter(CNT_GOBACKS, "P1");
+  endtask
+
+  // P2: a go-back meets the read that moves the send position after a grant. Number
+  // n is outstanding, n + 1 and n + 2 wait, and txa_ready rises k core cycles after
+  // PLCW(R = n, retransmit). Frames granted before the go-back still go first, but the
+  // frame after the go-back must be n.
+  task automatic case_goback_advance_read();
+    for (int k = 0; k <= 25; k++) begin
+      string where = $sformatf("P2 go-back, txa_ready %0d cycles after", k);
+      bit [7:0] n = model.ne[0];
+      int plcws_before;
+      realtime t_mark;
+      set_tx_ready(0, 1);
+      send_numbered(0, 1);
+      set_tx_ready(0, 0);
+      send_host(data_frame(SCID[0], 0, n + 8'd1, 24));
+      send_host(data_frame(SCID[0], 0, n + 8'd2, 28));
+      wait_inputs(10.0);
+      #(1500.0);
+      t_mark = $realtime;
+      plcws_before = plcws_taken();
+      send_plcw(0, 0, n, 1);
+      wait_plcw_taken(plcws_before, 10.0);
+      #(k * period_ns);
+      set_tx_ready(0, 1);
+      wait_goback(0, 20.0);
+      wait_sent(0, n + 8'd3, 10.0);
+      begin
+        string seen = sent_since(0, 0, t_mark);
+        if (seen != numbers(n, 3) && seen != {numbers(n + 8'd1, 1), numbers(n, 3)}
+            && seen != {numbers(n + 8'd1, 2), numbers(n, 3)})
+          model.err($sformatf("%s: frames%s left, expected%s after the frames granted before",
+                              where, seen, numbers(n, 3)));
+      end
+      plcw(0, 0, n + 8'd3, 0);
+    end
+    wait_quiet(20.0, "P2");
+    wait_all_free(30.0, "P2");
+    check_session(0, "P2");
+  endtask
+
+  // P3: a go-back meets the head read after a release. Numbers n and n + 1 are sent,
+  // and PLCW(R = n + 1, retransmit) starts k core cycles after n + 1's header is seen.
+  // Then a frame is acknowledged while it is still being read for the wire.
+  task automatic case_goback_head_read();
+    bit [7:0] n;
+    for (int k = 0; k <= 11; k++) begin
+      string where = $sformatf("P3 go-back, PLCW %0d cycles after the header", k);
+      realtime t_mark;
+      n = model.ne[0];
+      set_tx_ready(0, 1);
+      send_host(data_frame(SCID[0], 0, n, 20));
+      send_host(data_frame(SCID[0], 0, n + 8'd1, 100 + 8 * k));
+      while (model.send_next[0] != n + 8'd2)
+        #(1.0);
+      #(k * period_ns);
+      t_mark = $realtime;
+      send_plcw(0, 0, n + 8'd1, 1);
+      wait_goback(0, 20.0);
+      wait_sent(0, n + 8'd2, 10.0);
+      expect_sent(0, 0, t_mark, numbers(n + 8'd1, 1), where);
+      plcw(0, 0, n + 8'd2, 0);
+    end
+    wait_quiet(20.0, "P3");
+    wait_all_free(30.0, "P3");
+
+    // acknowledged on the wire: sent whole, freed at its end
+    n = model.ne[0];
+    send_host(data_frame(SCID[0], 0, n, 600));
+    while (model.send_next[0] != n + 8'd1)
+      #(1.0);
+    #(2000.0);
+    send_plcw(0, 0, n + 8'd1, 0);
+    wait_quiet(30.0, "acknowledged on the wire");
+    wait_all_free(30.0, "acknowledged on the wire");
+    check_session(0, "acknowledged on the wire");
+  endtask
+
+  // PLCWs from both receive ports within a core cycle or two, for two sessions.
+  task automatic case_plcw_both_ports();
+    for (int i = 0; i < 6; i++) begin
+      bit [7:0] n0 = model.ne[0];
+      bit [7:0] n1 = model.ne[1];
+      send_host(data_frame(SCID[0], 0, n0, 20));
+      send_host(data_frame(SCID[1], 0, n1, 20));
+      wait_inputs(10.0);
+      wait_sent(0, n0 + 8'd1, 10.0);
+      wait_sent(1, n1 + 8'd1, 10.0);
+      #(3.3 * i);
+      send_plcw(0, 0, n0 + 8'd1, 0);
+      send_plcw(1, 1, n1 + 8'd1, 0);
+      wait_rx(10.0);
+      #(1000.0);
+    end
+    wait_quiet(20.0, "PLCWs on both ports");
+    check_counter(CNT_PLCW_ACCEPTED, "PLCWs on both ports");
+    check_session(0, "PLCWs on both ports");
+    check_session(1, "PLCWs on both ports");
+  endtask
+
+  // PLCW(R = n + 4, retransmit) on receive A is overtaken, before its go-back is taken,
+  // by PLCW(R = n + 7) on receive B, which acknowledges every frame. Nothing is left to
+  // resend. Whether the go-back that came to nothing counts in GOBACKS is left open.
+  task automatic case_plcw_overtaken();
+    bit [7:0] n = model.ne[0];
+    realtime t_mark;
+    plcw_req late = new;
+    set_tx_ready(0, 1);
+    send_numbered(0, 7);
+    wait_output_idle(10.0);
+    t_mark = $realtime;
+    late.session = 0;
+    late.report = n + 8'd7;
+    late.length = 9;
+    send_plcw(0, 0, n + 8'd4, 1);
+    env.plcw_q[1].push_back(late);
+    wait_rx(10.0);
+    #(3000.0);
+    if (model.gb_pending[0].size() > 0) begin
+      model.gb_pending[0].clear();
+      model.cnt_lo[CNT_GOBACKS]--;
+    end
+    expect_sent(0, 0, t_mark, "", "overtaken go-back");
+    check_session(0, "overtaken go-back");
+    check_counter(CNT_GOBACKS, "overtaken go-back");
+    check_counter(CNT_PLCW_ACCEPTED, "overtaken go-back");
+  endtask
+
+  task automatic run_models();
+    configure_session(0, 0, 0, WINDOW_END_OPEN, timers_of(0, 0));
+    configure_session(1, 1, 0, WINDOW_END_OPEN, timers_of(0, 0));
+    configure_session(2, 1, 0, WINDOW_END_OPEN, timers_of(0, 0));
+    model.log_enable = 1;
+
+    case_flush_grant();
+    case_flush_enqueue();
+    case_release_flush();
+    case_ack_past_position();
+    case_pending_release();
+    case_window_resend();
+    case_enqueue_last_frame(0);
+    case_enqueue_last_frame(1);
+    case_goback_advance_read();
+    case_goback_head_read();
+    case_plcw_both_ports();
+    case_plcw_overtaken();
+    wait_quiet(20.0, "models");
+    check_all("models");
+  endtask
+
   // MAIN
 
   initial begin
@@ -1704,6 +2241,7 @@ module leatherback_tb;
       "spi":        run_spi();
       "softreset":  run_softreset();
       "chipreset":  run_chipreset();
+      "models":     run_models();
       default:      model.err($sformatf("no run named %s", test_name));
     endcase
     #(2000.0);

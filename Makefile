@@ -44,6 +44,7 @@ chip-signoff: chip-seal
 
 include flow/flow.mk
 include flow/chip_targets.mk
+include flow/fill.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include model/model.mk

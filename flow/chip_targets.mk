@@ -51,17 +51,14 @@ chip-final: chip-route
 	  $(if $(wildcard $(CORE_GDS)),,GDS_ALLOW_EMPTY=leatherback_core)
 
 # SEAL RING AND FILL
-# The kit's scripts add both to the top cell of the flow's GDS. sealring.py
-# hands its width to the seal ring's Y axis, so the die's height goes in as
-# the width. Activ and GatPoly fill is left out, since on a die of this size
-# it runs for hours.
+# The kit's sealring.py adds the seal ring to the top cell of the flow's GDS.
+# It hands its width to the seal ring's Y axis, so the die's height goes in
+# as the width. Fill follows in chip-fill (flow/fill.mk).
 chip-seal: chip-final
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=2410 -rd height=2987.2 \
 	  -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_OBJECTS)/6_sealed.gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(CHIP_GDS) $(CHIP_OBJECTS)/6_sealed.gds
+	$(MAKE) --no-print-directory chip-fill
 
 chip-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHIP_GDS)

@@ -64,12 +64,14 @@ core-early: core-place
 	signoff run signoff/leatherback_core.toml --early $(CORE_RESULTS)/3_place.odb \
 	  --out build/signoff-core-early
 
-# The whole sign-off of the core. Its extracted parasitics then give the
-# chip its timing views of the core, one corner a session.
+# The whole sign-off of the core, on its GDS with the front-end fill added.
+# Its extracted parasitics then give the chip its timing views of the core,
+# one corner a session, and the filled GDS goes to the chip as it was signed.
 CORE_SIGNOFF = build/signoff/leatherback_core
 CORE_VIEWS = build/core/views
 
 core-signoff: core-final
+	$(MAKE) --no-print-directory core-fill
 	signoff run signoff/leatherback_core.toml --out $(CORE_SIGNOFF)
 
 core-views:
@@ -81,7 +83,7 @@ core-views:
 	done
 	VIEWS_DIR=$(CORE_VIEWS) CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(OPENROAD) -log $(CORE_VIEWS)/lef.log <(echo "read_db $(CORE_RESULTS)/6_final.odb; source flow/core_abstract.tcl")
-	cp $(CORE_RESULTS)/6_final.gds $(CORE_VIEWS)/leatherback_core.gds
+	cp $(CORE_FILLED) $(CORE_VIEWS)/leatherback_core.gds
 
 # CHIP
 .PHONY: chip-netlist chip-synth chip-floorplan chip-early

@@ -4,7 +4,8 @@ design = "designs/leatherback_core.json"
 [files]
 synth = "build/core/results/ihp-sg13g2/leatherback_core/base/1_2_yosys.v"
 odb = "build/core/results/ihp-sg13g2/leatherback_core/base/6_final.odb"
-gds = "build/core/results/ihp-sg13g2/leatherback_core/base/6_final.gds"
+# The flow's GDS with the core's Activ and GatPoly fill (make core-fill).
+gds = "build/core/results/ihp-sg13g2/leatherback_core/base/leatherback_core_filled.gds"
 
 [[mode]]
 name = "func"

@@ -40,7 +40,7 @@ OWN_CHECKS = check-floorplan-final scan-shift reset-x chip-tm2 flat-timing board
 signoff: core-signoff core-views chip-signoff $(OWN_CHECKS)
 
 chip-signoff: chip-seal
-	signoff run $(CHIP_CFG) --out build/signoff/leatherback_chip
+	signoff run $(CHIP_CFG) -j $(SIGNOFF_CORES) --out build/signoff/leatherback_chip
 
 include flow/flow.mk
 include flow/chip_targets.mk

@@ -19,12 +19,12 @@ STAMPS = python3 flow/stamps.py
 core-synth:
 	$(STAMPS) restore core
 	$(CORE_FLOW) synth
-	$(STAMPS) save core
+	$(STAMPS) save core synth
 
 core-floorplan:
 	$(STAMPS) restore core
 	$(CORE_FLOW) floorplan
-	$(STAMPS) save core
+	$(STAMPS) save core floorplan
 
 # CI runs the core through placement and timing repair and stops on any of the
 # flow's guards. The repaired database replaces 3_place.odb, so the guards,
@@ -35,22 +35,22 @@ core-place:
 	cp -p $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_RESULTS)/3_place.odb
 	LOG_DIR=$(CORE_LOGS) $(OPENROAD) flow/check_place.tcl \
 	  -log build/core/check_place.log
-	$(STAMPS) save core
+	$(STAMPS) save core place
 
 core-cts: core-place
 	$(STAMPS) restore core
 	$(CORE_FLOW) cts
-	$(STAMPS) save core
+	$(STAMPS) save core cts
 
 core-route: core-cts
 	$(STAMPS) restore core
 	$(CORE_FLOW) route
-	$(STAMPS) save core
+	$(STAMPS) save core route
 
 core-final: core-route
 	$(STAMPS) restore core
 	$(CORE_FLOW) finish
-	$(STAMPS) save core
+	$(STAMPS) save core final
 
 core-placed-timing:
 	$(OPENROAD) flow/placed_timing.tcl -log build/core/placed_timing.log
@@ -68,11 +68,12 @@ core-early: core-place
 # Its extracted parasitics then give the chip its timing views of the core,
 # one corner a session, and the filled GDS goes to the chip as it was signed.
 CORE_SIGNOFF = build/signoff/leatherback_core
+SIGNOFF_CORES ?= 12
 CORE_VIEWS = build/core/views
 
 core-signoff: core-final
 	$(MAKE) --no-print-directory core-fill
-	signoff run signoff/leatherback_core.toml --out $(CORE_SIGNOFF)
+	signoff run signoff/leatherback_core.toml -j $(SIGNOFF_CORES) --out $(CORE_SIGNOFF)
 
 core-views:
 	mkdir -p $(CORE_VIEWS)

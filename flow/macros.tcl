@@ -94,3 +94,32 @@ foreach column {0 1} {
   }
   odb::dbBlockage_create $block {*}$box
 }
+
+# CHANNEL MOUTHS
+# The global router overflowed where each channel meets the spine and the
+# side bands, since every wire out of a channel turns there. The placer may
+# fill these stretches to a third only.
+set mouth 120.0
+set mouth_density 33.0
+proc partial_blockage {block x0 y0 x1 y1 density} {
+  set box {}
+  foreach value [list $x0 $y0 $x1 $y1] {
+    lappend box [expr {int(round([ord::microns_to_dbu $value]))}]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $density
+}
+foreach row {0 2} {
+  set channel_y0 [expr {$row_y($row) + $bank_height}]
+  set channel_y1 $row_y([expr {$row + 1}])
+  set left_x0 $column_x(0)
+  set left_x1 [expr {$column_x(0) + $bank_width}]
+  set right_x0 $column_x(1)
+  set right_x1 [expr {$column_x(1) + $bank_width}]
+  foreach {x0 x1} [list $left_x0 [expr {$left_x0 + $mouth}] \
+                        [expr {$left_x1 - $mouth}] $right_x0 \
+                        $right_x0 [expr {$right_x0 + $mouth}] \
+                        [expr {$right_x1 - $mouth}] $right_x1] {
+    partial_blockage $block $x0 $channel_y0 $x1 $channel_y1 $mouth_density
+  }
+}

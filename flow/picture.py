@@ -69,6 +69,14 @@ for line in open(data):
         top.shapes(pins).insert(box(x - 8, y - 8, x + 8, y + 8))
         pin_groups.setdefault(re.sub(r"\[\d+\]$", "", name), []).append((x, y))
 
+# GLOBAL ROUTE OVERFLOW
+# Optional: the router's congestion report, one box per overflowing cell.
+if "congestion" in globals() and congestion:
+    overflow = add_layer(5, "routing overflow", 0xe31a1c, 0xe31a1c)
+    pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    for match in pattern.finditer(open(congestion).read()):
+        top.shapes(overflow).insert(box(*map(float, match.groups())))
+
 # One label for each group of pins, inside the edge next to them. Labels on
 # the north and south edges are staggered in three depths, since the pins
 # there stand closer than their names are long.

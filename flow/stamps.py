@@ -2,10 +2,10 @@
 """Keeps a level's finished stages when only file dates have changed.
 
 Make compares dates, but a new checkout gives every file a new date. Each
-stage's inputs are hashed by content when the stage finishes (save). Before a
-run (restore), the results of every stage whose inputs still hash the same are
-touched in stage order, so that make starts at the first stage whose inputs
-changed in content.
+stage's inputs are hashed by content when make has finished it (save, up to
+the stage named). Before a run (restore), the results of every stage whose
+inputs still hash the same are touched in stage order, so that make starts at
+the first stage whose inputs changed in content.
 """
 import glob
 import hashlib
@@ -97,16 +97,19 @@ def stage_files(level, prefixes):
 
 def main():
     action, level = sys.argv[1], sys.argv[2]
+    last = sys.argv[3] if len(sys.argv) > 3 else None
     setting = LEVELS[level]
     prefixes = {stage: files for stage, files, _, _ in setting["stages"]}
     for stage, digest in stage_hashes(level):
         path = os.path.normpath(stamp_path(level, stage))
         files = stage_files(level, prefixes[stage])
         if action == "save":
-            if files:
-                os.makedirs(os.path.dirname(path), exist_ok=True)
-                with open(path, "w") as handle:
-                    handle.write(digest + "\n")
+            # Only the stages that make has just brought up to date.
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write(digest + "\n")
+            if stage == last:
+                return
             continue
         if action != "restore":
             sys.exit(f"stamps: unknown action {action}")

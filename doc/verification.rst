@@ -1,7 +1,7 @@
 Verification
 ============
 
-The chip testbench (``tb/leatherback_tb.sv``) drives the chip's pins and nothing else. It was written from the interface note alone, without reading the RTL beyond the chip's port list. The design stands once as ``dut``, and the bench never reaches inside it.
+The chip testbench (``tb/leatherback_tb.sv``) drives the chip's pins and nothing else. Its checks were written from the interface note alone. Two stimulus patterns of the buffer run were later aimed at RTL structures that the mutation check found untested, but what they check still rests on the note. The design stands once as ``dut``, and the bench never reaches inside it.
 
 Bench structure
 ---------------
@@ -15,6 +15,8 @@ The bench is built from three files.
 The drivers feed every byte or nibble that the chip takes into the model's framer, so the model sees exactly what the port sees. That includes misframed bytes, starts inside a frame and bytes outside any frame. Each completed frame is classified in the order of the interface note (length and CRC, session lookup, sequence, quota) and then queued, counted or treated as a PLCW. Register writes reach the model at the 48th rising ``spi_sclk`` edge, when the chip takes them.
 
 Every frame that leaves on a transmit channel or the host output is checked for its CRC, its session and channel, and its place in its queue. A frame must match the head of its queue byte for byte. A sequence-controlled frame must be the next number to send, or the target of a go-back that the model predicted. A frame that matches nothing is an error, and so is a predicted frame that never comes out. Where the interface note leaves an order free, between sessions for example, the bench checks only what it fixes. That is the order within a queue, class priority, the window groups of the return direction and the round robin among sessions.
+
+The SPI master is one process, and a register access only hands it the command and waits for the end. Each run also starts in a process of its own. Verilator inlines a task into every caller, so with the edge loop in each of several hundred register accesses and every run in the main process, the generated C++ held one function for all runs, and compiling it took most of the bench check.
 
 The surface receiver stands for the far end of the forward link. It acknowledges each sequence-controlled frame in order with a PLCW on the session's receive channel, drops chosen frames as if they were lost on the air, and asks for a retransmission after every frame that arrives out of order. Because it keeps asking until the resent frame arrives, it tests that one loss costs exactly one go-back.
 
@@ -58,11 +60,11 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
    * - ``+test=workload``
      - All six ports at full rate for 200 us: four sessions on both channels, both classes in both directions, losses on the air with repeated retransmit requests, stale PLCWs, random starting numbers. Every go-back that the model predicts must be seen on the pins, and GOBACKS must match. Prints ``FIGURE rate_pct`` and the steady window for power.
    * - ``+test=gobackn``
-     - Acknowledgement, repeated and stale PLCWs (behind V(A), ahead of V(S), from the other receive port), PLCW drop interrupt, one go-back for two requests in flight, a request held by the round-trip hold-off and one that acts after it, the reuse limit with its flush, IRQ_STATUS bit and ``irq``, resending from V(A), a lost last frame resent by the acknowledgement timer, the timer standing still while the window is closed, one loss against many requests, the 127-frame send window, SEQ_SET ignored while frames are queued, and numbers wrapping at 256.
+     - Acknowledgement, repeated and stale PLCWs (behind V(A), ahead of V(S), from the other receive port), PLCW drop interrupt, one go-back for two requests in flight, a request held by the round-trip hold-off and one that acts after it, the reuse limit with its flush, IRQ_STATUS bit and ``irq``, resending from V(A), a lost last frame resent by the acknowledgement timer, the timer standing still while the window is closed, one loss against many requests, the 127-frame send window, SEQ_SET ignored while frames are queued, and numbers wrapping at 256. Last, the acknowledgement timer of each of sessions 1 to 3 must resend its lost frame, with the margin below counted from the frame's first send.
    * - ``+test=errors``
      - On each ingress port: bad CRC, unknown session, oversize frames (FL 1024, and FL 2047 on the host), short frames (FL 0 and 4), a PLCW one byte short, a start inside a frame, FL too short (CRC read from the data) and too long (ended by the next start), bytes outside a frame, pauses inside a frame and a start on a low nibble. Each is counted in its register and nothing comes out. Then a sequence-controlled host frame lost to its CRC leaves a gap that drops the next frames until the host resends from the number in SEQ_STATUS. Last, two valid sessions share one SCID, and the lower one takes its frames until its valid bit is cleared.
    * - ``+test=buffer``
-     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``).
+     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``). Then every bank but one is filled, and receive A and the host write into that bank at once, so their writes meet in its arbiter and every frame must still arrive intact. Last, short expedited frames end on transmit A while the free walk returns a flush of 1,024-byte frames, which leaves the port with three frames in flight. The 1,024-byte frame behind them is acknowledged while it is read, or is expedited, and FREE_PAGES must return to 256 after each case.
    * - ``+test=windows``
      - A window closing on waiting return frames, which are still delivered behind the sessions whose window is open. Forward frames held before their window opens and after it closes, and a cleared valid bit holding them. Sessions 0 and 2 on channel A and session 1 on B served in turn with both classes, while channel B's grants interleave and ``txa_ready`` toggles.
    * - ``+test=spi``
@@ -71,6 +73,8 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
      - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once.
    * - ``+test=chipreset``
      - ``rst_n`` for 100 ns after random traffic on every port and during running soft resets, with an SPI read and frame starts in the first cycle after it ends. The reset is then swept in steps of one and two core cycles over a host frame and a receive frame crossing into the core and out. After each reset the registers read their reset values and every page is free, and at the end the chip carries traffic again.
+   * - ``+test=models``
+     - One stage for each finding of the protocol models (*Protocol models*, Findings), with the two requests swept against each other cycle by cycle, and the requests that meet in the interface note. M1 raises ``txa_ready`` from 4 core cycles before to 8 after the 48th edge of a FLUSH write that releases the waiting frame. A FLUSH is also written 0 to 12 cycles after an enqueue, and during the release of 30 acknowledged frames of another session. M2 lets the acknowledgement timer go back while the PLCW that acknowledges the frame is on its way. M3 raises ``txa_ready`` 0 to 24 cycles after an acknowledgement with releases pending, and 0 to 16 cycles after a go-back past three releases. M4 resends a lost frame with 127 frames outstanding. P1 meets an enqueue with the grant of the last frame of its queue in both classes, P2 a go-back with the read that moves the send position, and P3 a go-back with the head read after a release, followed by a frame acknowledged on the wire. Last come PLCWs of two sessions on both receive ports within a core cycle or two, and a retransmit request overtaken by a PLCW that acknowledges every frame. After every stage that releases frames, FREE_PAGES must return to 256.
    * - ``+test=mix +seed=N``
      - The workload's traffic with bad frames mixed in, random gaps, ``host_ret_ready`` at 75% and ``txa_ready`` or ``txb_ready`` dropped for up to 3 us at random. It prints its rate but no figure.
 
@@ -93,7 +97,7 @@ The bench accepts every outcome that the interface note allows, and no other. Wh
 - A frame granted before an acknowledgement, a go-back or a flush may still leave. We allow it when it starts within 1.5 us of the event, or when it is the first frame to start on its channel since, because a grant overlaps the end of the frame before it.
 - From the 48th edge of a CONTROL write until 62 core cycles later a receive port is taken to be in reset, so a frame starting there must be ignored. For 400 ns after that a frame may be received whole or ignored whole. For the host input the same holds until six cycles after ``host_fwd_ready`` rises, and ready must rise between 62 core cycles and 64 core cycles plus 1 us after the write.
 - A frame on a transmit or host output pin when its port is reset is cut. The bench resets these ports in the middle of 1,000-byte frames, so that no later frame can have been granted.
-- FREE_PAGES is checked only when the ports are quiet. Pages held by a frame that is still arriving may be counted either way.
+- FREE_PAGES is checked only when the ports are quiet. Pages held by a frame that is still arriving may be counted either way. Where every page must be free, FREE_PAGES is read again until it reads 256, for up to 30 us.
 - The acknowledgement timer counts whole microseconds, so a resend from a 10 us timeout is accepted between 8.5 and 13 us after the acknowledgement that restarted it.
 
 Readings of the interface note
@@ -120,15 +124,93 @@ Not covered
 - Test mode and scan shift. A scan shift simulation through every chain is planned and not written yet.
 - PLCWs for one session from both receive ports in one core cycle. The two crossings cannot be aligned to one cycle from the pins.
 - A receive clock that stops in mid-frame.
-- Bank conflicts, table arbitration and the 7-cycle grant bound, which are invisible at the pins except through the rate figure.
+- Read conflicts in a bank, table arbitration and the 7-cycle grant bound, which are invisible at the pins except through the rate figure. Write conflicts are reached only by the buffer run's stage that leaves one bank free.
 - A change of a session's channel or SCID while it has frames queued.
 - The exact cycle in which a receive port's soft reset ends, which has no pin. The sweep brackets it.
 - The phase of ``txa_clk`` against its data, which is a timing matter for the constraints.
 
+Known weaknesses
+----------------
+
+Four checks of the models run failed on the RTL and were narrowed to what the interface note binds.
+
+- M1. A frame could still leave when ``txa_ready`` rose at the FLUSH write's 48th edge (``BENCH FAIL 136957.0 ns: M1 flush 0 cycles from txa_ready: number 0 left after the FLUSH write``). The note gives no latency from the 48th edge to the write taking effect, so the stage now lets the frame leave as long as no earlier ``txa_ready`` in the sweep held it back, and the frame must not count as sent. The run prints the last cycle at which a frame left.
+- FREE_PAGES read at once after the traffic stopped gave ``register 0x09 reads 000000ff, expected 00000100``, and the last page came back 11.8 us later. The note bounds no time for pages freed by an acknowledgement or a flush, so the count is now polled, and a return after more than 7 us is printed.
+- P2 also accepts the order n + 1, n + 2, n, n + 1, n + 2, because two frames can be granted before the go-back is taken.
+- M3 also accepts n, n + 1 (a resend of n granted before the PLCW was taken), because the PLCW takes about 12 core cycles from its last nibble and the note gives no bound. The run prints the last cycle at which this happened.
+
+The other weaknesses we know of:
+
+- The one-bank stage relies on the page allocator's order, and the third-read stage on the depth of the egress read table. If the RTL changes these, both stages still check every frame and page, but may no longer reach the conflict they were built for.
+- Two mutants survive because the note binds no latency for them (see below). A bound on the host input's release after a reset, or on the first host output byte after a grant, would let the bench catch them.
+
+Coverage and mutants
+--------------------
+
+Both figures come from ``signoff run signoff/leatherback_chip.toml --only coverage`` and ``--only mutants`` on the eleven runs of this bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the new stages
+     - now
+     - bar
+   * - lines
+     - 99.73 % (1,825 of 1,830)
+     - 99.73 %
+     - 90 %
+   * - branches
+     - 99.23 % (648 of 653)
+     - 99.23 %
+     - 90 %
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27 of 30 (90 %)
+     - 85 %
+   * - mutants caught, control logic
+     - 16 of 20
+     - 18 of 20 (90 %)
+     - 70 %
+
+Every survivor of the first draw was read against the interface note. Three break behaviour that the note binds, and the bench now catches them. Three cannot change any pin under the note's rules, and two change only a latency that the note leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - place
+     - mutation
+     - outcome
+   * - ``queue_read_table.sv:174``
+     - a release no longer clears ``keep`` of transmit A's third read entry
+     - caught by the third-read stage of the buffer run: the acknowledged frame is never freed and FREE_PAGES stays at 240
+   * - ``queue_read_table.sv:129``
+     - transmit A's third entry drops out of the pick order of the free walk
+     - caught by the same stage: the expedited frame in that entry is never freed
+   * - ``retransmit_tracker.sv:174``
+     - the hold-off term of session 3 inverted, so its acknowledgement timer never goes back
+     - caught by the timer stage of the gobackn run for sessions 1 to 3
+   * - ``buffer_round_robin.sv:33``
+     - the start value of ``upper_first`` in bank 5's write arbiter
+     - equivalent: ``upper_first`` is used only when a request lies above the last winner, and then the loop overwrites the start value
+   * - ``spi_port.sv:71``
+     - ``address`` also loaded at the 15th edge, with a wrong value
+     - equivalent under the SPI rules: the 16th edge loads the right value, and the core samples ``address`` only a few core cycles after the request toggle of the 16th or 48th edge, which no 15th edge can follow within 200 ns of ``spi_cs_n`` high
+   * - ``rx_port.sv:153``
+     - receive B never captures the sequence number
+     - equivalent: on the return link the number only fills a descriptor field that nothing reads, and the header leaves from the buffer
+   * - ``reset_sync.sv:20``
+     - the host input's reset synchronizer reduced to one flop
+     - not caught: ``host_fwd_ready`` rises one ``host_clk`` cycle earlier after a reset, and the note gives no latency for the synchronizer
+   * - ``egress_stream.sv:116``
+     - the host output never reads a frame's first word in its grant cycle
+     - not caught: the first word is read one core cycle later, as it is whenever the read slot is busy, and the crossing FIFO hides the delay
+
 Results
 -------
 
-The runs below are from ``signoff run signoff/leatherback_chip.toml --only design,bench`` on a clean clone of the repository with this bench and RTL. Every run passes, and the runs take 18 s of wall time together.
+The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,design,bench`` in the working tree with this bench and RTL. Every run passes, and the runs take 27 s of wall time together.
 
 .. list-table::
    :header-rows: 1
@@ -139,43 +221,49 @@ The runs below are from ``signoff run signoff/leatherback_chip.toml --only desig
      - result
    * - ``workload``
      - 523 us
-     - 1.1
+     - 1.0
      - pass, ``FIGURE rate_pct 100``
    * - ``gobackn``
-     - 688 us
-     - 0.9
+     - 836 us
+     - 1.6
      - pass
    * - ``errors``
      - 762 us
-     - 1.6
+     - 1.0
      - pass
    * - ``buffer``
-     - 890 us
-     - 1.8
+     - 1.7 ms
+     - 3.9
      - pass
    * - ``windows``
      - 595 us
-     - 1.2
+     - 1.4
      - pass
    * - ``spi``
-     - 2 ms
-     - 3.7
+     - 1.9 ms
+     - 4.5
      - pass
    * - ``softreset``
-     - 1 ms
-     - 1.8
+     - 1.4 ms
+     - 2.3
      - pass
    * - ``chipreset``
-     - 2 ms
-     - 4.4
+     - 2.1 ms
+     - 4.3
+     - pass
+   * - ``models``
+     - 3.1 ms
+     - 5.6
      - pass
    * - ``mix +seed=1``
      - 429 us
-     - 1.0
+     - 0.6
      - pass
    * - ``mix +seed=2``
      - 436 us
-     - 0.8
+     - 1.1
      - pass
 
-Not run yet: coverage, gate-level simulation of the synthesized and final netlists, and the four-state reset simulation.
+The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines, the generated C++ shrank from 18.1 MB to 11.4 MB, and the whole check takes 79 s, of which about 50 s is the build. The coverage check takes 85 s, and the mutants check 361 s, down from 1,642 s.
+
+Not run yet: gate-level simulation of the synthesized and final netlists, and the four-state reset simulation.

@@ -119,33 +119,57 @@ module leatherback_tb;
   realtime last_write_t = 0;
   bit      spi_busy = 0;
 
-  // A write takes effect in the model at the 48th rising edge, as in the chip.
+  // One process drives every access, so that the edge loop is built once rather than
+  // inlined into each of the several hundred register accesses.
+  bit [7:0]  spi_command;
+  bit [7:0]  spi_addr;
+  bit [31:0] spi_data;
+  int        spi_edges;
+  bit [31:0] spi_read_data;
+  event      spi_start;
+  event      spi_done;
+
   task automatic spi_access(input bit [7:0] command, input bit [7:0] addr, input bit [31:0] data,
                             input int edges, output bit [31:0] read_data);
-    bit [55:0] stream = {command, addr, command[7] ? 32'h0 : data, 8'h00};
-    bit reading = command[7];
-    read_data = 0;
     while (spi_busy)
       #10;
     spi_busy = 1;
+    spi_command = command;
+    spi_addr = addr;
+    spi_data = data;
+    spi_edges = edges;
+    ->spi_start;
+    @(spi_done);
+    read_data = spi_read_data;
+    spi_busy = 0;
+  endtask
+
+  // A write takes effect in the model at the 48th rising edge, as in the chip.
+  initial forever begin
+    bit [55:0] stream;
+    bit reading;
+    @(spi_start);
+    stream = {spi_command, spi_addr, spi_command[7] ? 32'h0 : spi_data, 8'h00};
+    reading = spi_command[7];
+    spi_read_data = 0;
     if (spi_miso !== 1'b0)
       model.err($sformatf("spi_miso is %b between accesses", spi_miso));
     spi_cs_n = 0;
-    for (int k = 1; k <= edges; k++) begin
+    for (int k = 1; k <= spi_edges; k++) begin
       spi_mosi = (k <= 56) ? stream[56 - k] : 1'($urandom);
       #(spi_half);
       if (reading && k >= 25 && k <= 56)
-        read_data[56 - k] = spi_miso;
+        spi_read_data[56 - k] = spi_miso;
       else if (k <= 56 && spi_miso !== 1'b0)
         model.err($sformatf("spi_miso is %b before edge %0d of a %s", spi_miso, k,
                             reading ? "read" : "write"));
       spi_sclk = 1;
       if (k == 48 && !reading) begin
         last_write_t = $realtime;
-        model.reg_write(addr, data, $realtime);
-        if (addr == REG_CONTROL)
+        model.reg_write(spi_addr, spi_data, $realtime);
+        if (spi_addr == REG_CONTROL)
           for (int p = 0; p < 3; p++)
-            if (data[p])
+            if (spi_data[p])
               ingress_reset_window(p);
       end
       #(spi_half);
@@ -155,8 +179,8 @@ module leatherback_tb;
     spi_cs_n = 1;
     spi_mosi = 0;
     #(spi_gap);
-    spi_busy = 0;
-  endtask
+    ->spi_done;
+  end
 
   task automatic write_reg(input bit [7:0] addr, input bit [31:0] data);
     bit [31:0] unused;
@@ -801,6 +825,30 @@ module leatherback_tb;
     plcw(0, 0, 1, 0);
     check_session(0, "wrapped");
     plcw(0, 0, 2, 0);
+
+    // the acknowledgement timer of every other session
+    configure_session(2, 0, 0, WINDOW_END_OPEN);
+    configure_session(3, 1, 0, WINDOW_END_OPEN);
+    for (int s = 1; s < NUM_SESSIONS; s++) begin
+      bit [7:0] n = model.ne[s];
+      realtime t_sent;
+      write_reg(sess_reg(s, SESS_TIMERS), timers_of(5, 10));
+      send_host(data_frame(SCID[s], 0, n, 30));
+      wait_inputs(10.0);
+      wait_sent(s, n + 8'd1, 10.0);
+      t_sent = model.out_log[model.cfg_chan[s]].back().start_t;
+      model.goback(s, t_sent + 10_000.0, 1);
+      wait_goback(s, 30.0);
+      seen = model.out_log[model.cfg_chan[s]].back();
+      if (seen.session != s || seen.seq != n || seen.start_t < t_sent + 8_500.0
+          || seen.start_t > t_sent + 13_000.0)
+        model.err($sformatf("session %0d timer: number %0d resent at %0.0f ns, sent at %0.0f ns",
+                            s, seen.seq, seen.start_t, t_sent));
+      plcw(model.cfg_chan[s], s, n + 8'd1, 0);
+      write_reg(sess_reg(s, SESS_TIMERS), timers_of(5, 0));
+    end
+    check_counter(CNT_GOBACKS, "timers of every session");
+
     wait_quiet(20.0, "go-back-N");
     check_all("go-back-N");
   endtask
@@ -1027,6 +1075,67 @@ module leatherback_tb;
     write_reg(REG_FWD_QUOTA, 104);
     send_rx(0, data_frame(SCID[2], 0, 0, 100));
     wait_quiet(20.0, "buffer");
+
+    // Receive A and the host write into the only bank with free pages. A page comes
+    // from the bank with the most free pages, the lower one on a tie, so from an empty
+    // buffer the k-th one-page frame lands in bank k mod 8.
+    write_reg(REG_HOST_RESERVE, 0);
+    write_reg(REG_FWD_QUOTA, 511);
+    configure_session(2, 0, 0, 0);
+    for (int k = 0; k < TOTAL_PAGES; k++)
+      send_host(data_frame(SCID[(k % 8 == 5) ? 2 : 3], 1, 8'(k), 6));
+    wait_inputs(80.0);
+    #(2000.0);
+    flush_session(2);
+    for (int i = 0; i < 24; i++) begin
+      send_rx(0, data_frame(SCID[0], 0, 0, 100 + (37 * i) % 200), i % 5);
+      send_host(data_frame(SCID[i % 2], 1, 0, 80 + (53 * i) % 200), 40 + i % 7);
+    end
+    wait_inputs(300.0);
+    wait_returns(100.0, "one bank");
+    wait_output_idle(20.0);
+    check_free_pages("one bank");
+    flush_session(3);
+    write_reg(REG_HOST_RESERVE, 48);
+    write_reg(REG_FWD_QUOTA, 104);
+
+    // A third read on transmit A. Short expedited frames end while the free walk returns
+    // the long frames of a flush, so their entries wait for it, and the long frame after
+    // them is read into the third entry. It is acknowledged while it is read, or is
+    // expedited, and its pages must come back either way.
+    for (int variant = 0; variant < 4; variant++) begin
+      bit qos = variant[0];
+      int delay = 16 * (variant / 2);
+      string where = $sformatf("third read, class %0d, txa_ready %0d cycles after the flush", qos,
+                               delay);
+      bit [7:0] n0 = model.ne[0];
+      bit [7:0] n1 = model.ne[1];
+      set_tx_ready(0, 0);
+      set_tx_ready(1, 0);
+      for (int i = 0; i < 3; i++)
+        send_host(data_frame(SCID[1], 0, n1 + 8'(i), 1024));
+      send_host(data_frame(SCID[0], 1, 0, 6));
+      send_host(data_frame(SCID[0], 1, 0, 6));
+      send_host(data_frame(SCID[0], qos, n0, 1024));
+      wait_inputs(120.0);
+      #(1000.0);
+      fork
+        write_reg(REG_FLUSH, 1);
+        begin
+          #(4750.0 + delay * period_ns);
+          set_tx_ready(0, 1);
+        end
+      join
+      if (!qos) begin
+        while (model.send_next[0] != n0 + 8'd1)
+          #(1.0);
+        #(2000.0);
+        send_plcw(0, 0, n0 + 8'd1, 0);
+      end
+      wait_quiet(60.0, where);
+      wait_all_free(30.0, where);
+    end
+    set_tx_ready(1, 1);
     check_all("buffer");
   endtask
 
@@ -2207,6 +2316,26 @@ module leatherback_tb;
     check_all("models");
   endtask
 
+  // RUNS
+
+  // Every run is a process of its own, so that each becomes a C++ function of its own.
+  // One process holding all the runs made a function that took most of the build time.
+  localparam string RUN_NAMES[10] = '{"workload", "mix", "gobackn", "errors", "buffer", "windows",
+                                      "spi", "softreset", "chipreset", "models"};
+  event run_start;
+  bit   run_over = 0;
+
+  initial begin @(run_start); if (test_name == "workload")  begin run_workload(0); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "mix")       begin run_workload(1); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "gobackn")   begin run_gobackn();   run_over = 1; end end
+  initial begin @(run_start); if (test_name == "errors")    begin run_errors();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "buffer")    begin run_buffer();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "windows")   begin run_windows();   run_over = 1; end end
+  initial begin @(run_start); if (test_name == "spi")       begin run_spi();       run_over = 1; end end
+  initial begin @(run_start); if (test_name == "softreset") begin run_softreset(); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "chipreset") begin run_chipreset(); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "models")    begin run_models();    run_over = 1; end end
+
   // MAIN
 
   initial begin
@@ -2231,19 +2360,11 @@ module leatherback_tb;
     #(50.0);
     chip_reset(200.0);
     #(1000.0);
-    case (test_name)
-      "workload":   run_workload(0);
-      "mix":        run_workload(1);
-      "gobackn":    run_gobackn();
-      "errors":     run_errors();
-      "buffer":     run_buffer();
-      "windows":    run_windows();
-      "spi":        run_spi();
-      "softreset":  run_softreset();
-      "chipreset":  run_chipreset();
-      "models":     run_models();
-      default:      model.err($sformatf("no run named %s", test_name));
-    endcase
+    if (test_name inside {RUN_NAMES}) begin
+      ->run_start;
+      wait (run_over);
+    end else
+      model.err($sformatf("no run named %s", test_name));
     #(2000.0);
     if (!env.inputs_idle() || !env.outputs_idle())
       model.err("ports still busy at the end");

@@ -6,8 +6,11 @@ create_clock -name clk_core -period 8.333 [get_ports clk]
 # clk_half is defined at the clock pin of the gate after the divider, not on
 # the divider flop's own output, which stops the clock tree builder. The gate's
 # scan enable is then timed against it.
+# The clock tree builder may clone the gate and its test mux for sinks far
+# apart (clone_1_u_clocks.u_half_gate.u_cell), so the clock is defined on the
+# clock pin of every copy.
 create_generated_clock -name clk_half -source [get_ports clk] -divide_by 2 \
-  [get_pins u_clocks.u_half_gate.u_cell/CLK]
+  [get_pins *u_clocks.u_half_gate.u_cell/CLK]
 
 # FORWARDED TRANSMIT CLOCKS
 # Each is the inverted divider retimed on the falling edge of clk, so it rises

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints. R17 to R19 come from the first global routing of the core and a review of the floorplan change that followed it.
 
 Bench runs are named by their plusarg name.
 
@@ -94,5 +94,20 @@ Bench runs are named by their plusarg name.
      - serious
      - Each channel keeps a round-robin pointer for each class, moved only by that channel's grants (interface note, Scheduling).
      - ``windows``
+   * - R17
+     - Global routing of the placed core overflowed by 13,750 with a 120 um spine and 100 um channels, and by 7,901 with the channel ends held to a third of cells. Every wire between a channel and the south band or the host ports has to pass the spine or the side bands, and the SRAMs leave only part of Metal4 for upright wires over them.
+     - serious
+     - Spine 200 um and channels 130 um (131.8 um on the row grid), taken from the north and side bands, with the channel ends filled to a third at most and smaller global routing reserves (0.15 on Metal2 and Metal3, 0.05 above).
+     - run records 008 and 010
+   * - R18
+     - Nothing in the floorplan holds each bank's DOUT register beside its pins, which the read-path margin of 1.7 ns assumes (20 ps of wire). In one placement 174 of 256 ``B_DOUT`` nets ran over 100 um, the longest 1,153 um through two buffers, and the worst slack at placement fell to 1.12 ns before OCV.
+     - serious
+     - Open. Place the registers beside the pins by script and check the pin-to-register distance in the floorplan check. Until then the read path is held by sign-off timing alone.
+     - sign-off timing (``B_DOUT`` paths)
+   * - R19
+     - The documents gave the channels, pair gap and bands in round figures that the row grid does not allow (a channel came out at 131.77 um for 130).
+     - minor
+     - The physical notes give the sizes of the placed database.
+     - ``scripts/check_floorplan.tcl``
 
 Every bench run named here passes on the current RTL (run record 005), and both models pass with the rules that their counterexamples added (models note). The checks of R8, R9, R10 and R14 come with the clock trees and sign-off timing, and have not been run yet.

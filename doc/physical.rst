@@ -27,18 +27,18 @@ The floorplan follows the data flow. Frames enter at the west (receive A), east 
 
    * - region
      - contents
-   * - west band, 388 um
+   * - west band, 348.1 um
      - ``u_rx_a``, ``u_tx_a`` and their crossing FIFOs
-   * - east band, 388 um
+   * - east band, 347.9 um
      - ``u_rx_b``, ``u_tx_b`` and their crossing FIFOs
-   * - north band, 245 um
+   * - north band, 184.7 um
      - ``u_host_in``, ``u_host_out``
-   * - bank block, 1,491 x 1,101 um
+   * - bank block, 1,571.1 x 1,161.0 um
      - the eight banks, bank registers and arbiters in the channels, read data return in the spine
-   * - south band, 340 um
+   * - south band, 340.2 um
      - link and descriptor tables, ``u_queue``, ``u_scheduler``, ``u_tracker``, ``u_regs``, ``u_spi``, ``u_clocks``
 
-The banks stand in two columns of four around a spine 120 um wide. Bank b takes column b mod 2 and row b / 2, counted from the south. The rows pair up with their pin edges facing across a channel of 100 um, the lower row of each pair in MX and the upper in R0. Every signal pin of these SRAMs lies on one long edge, so the bank registers, write data registers and arbiters of both rows share the channel between them. The backs of the two pairs stand 20 um apart, and that strip is blocked, since cells there would reach neither channel.
+The banks stand in two columns of four around a spine 200.1 um wide. Bank b takes column b mod 2 and row b / 2, counted from the south. The rows pair up with their pin edges facing across a channel of 131.8 um, the lower row of each pair in MX and the upper in R0. Every signal pin of these SRAMs lies on one long edge, so the bank registers, write data registers and arbiters of both rows share the channel between them. The backs of the two pairs stand 18.4 um apart, and that strip is blocked, since cells there would reach neither channel. The 120 um at each end of both channels, across the spine too, may be filled to a third only, since every wire out of a channel turns there. These sizes are those of the placed database. The script asks for a spine of 200 um, channels of 130 um and a gap of 20 um, and the rows snap them to the 3.78 um row grid. The spine and channel widths come from global routing (run record 008): with a spine of 120 um and channels of 100 um the router overflowed at the channel mouths and over the lower banks.
 
 The two table SRAMs sit under the bank columns in MX, pins up towards the queue manager, 50 um above the south edge. The strip below them lets the south pins reach past. Rows are cut 6 um around every macro so that no cell abuts one.
 

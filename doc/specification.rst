@@ -540,7 +540,7 @@ Floorplan
 
 The floorplan follows the data flow, with each port next to its pads and the banks in the middle.
 
-- The eight banks stand in two columns of four around a vertical spine about 120 um wide. Rows pair up with their pin edges facing across a horizontal channel (R0 above, MX below). The channels hold the bank registers and arbiters, and the spine holds the read data return.
+- The eight banks stand in two columns of four around a vertical spine 200 um wide. Rows pair up with their pin edges facing across a horizontal channel (R0 above, MX below). The channels hold the bank registers and arbiters, and the spine holds the read data return.
 - ``rx_port``, ``tx_port`` and their crossing FIFOs sit along the west edge (channel A) and the east edge (channel B), and the host ports along the north edge.
 - The two table SRAMs, the queue manager, scheduler, retransmit tracker, register file, SPI port and ``clock_reset`` sit along the south edge.
 - The core's pins sit on the edge that faces their pads. Signals are routed on Metal1 to Metal5.

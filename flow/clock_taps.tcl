@@ -109,7 +109,9 @@ odb::dbNet_destroy $parked
 # The tree builder gives the divider's output trees of its own, rooted near
 # the core's middle, so clk_half left the divider by way of the middle to reach
 # the gate beside it. Those buffers are removed. The gate then takes the
-# divider's output directly, and one buffer drives its data loads.
+# divider's output directly, and one buffer drives its data loads. The tree
+# builder may also clone the gate for sinks far apart, and every copy is a
+# clock load too.
 set divider [$block findInst {u_clocks.half_phase$_DFF_PN0_}]
 if {$divider eq "NULL"} { utl::error FLW 746 "No clk_half divider flop." }
 set divider_net [[$divider findITerm Q] getNet]
@@ -133,7 +135,7 @@ set divider_net [[$divider findITerm Q] getNet]
 set data_loads {}
 foreach iterm [$divider_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[$iterm getInst] getName] eq "u_clocks.u_half_gate.u_cell"} continue
+  if {[string match *u_clocks.u_half_gate.u_cell [[$iterm getInst] getName]]} continue
   lappend data_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 lassign [$divider getLocation] divider_x divider_y

@@ -7,8 +7,8 @@ set site_width 0.48
 set row_height 3.78
 
 # FLOORPLAN SIZES
-set spine 120.0             ;# read data return between the bank columns
-set channel 100.0           ;# bank registers and arbiters between facing pin edges
+set spine 200.0             ;# read data return between the bank columns
+set channel 130.0           ;# bank registers and arbiters between facing pin edges
 set pair_gap 20.0           ;# backs of the two bank pairs
 set south_band 340.0       ;# tables and control logic below the banks
 set table_lift 50.0         ;# lets the south pins reach past the tables
@@ -109,6 +109,7 @@ proc partial_blockage {block x0 y0 x1 y1 density} {
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setMaxDensity $density
 }
+
 foreach row {0 2} {
   set channel_y0 [expr {$row_y($row) + $bank_height}]
   set channel_y1 $row_y([expr {$row + 1}])

@@ -31,3 +31,13 @@ The overflow fell from 19,641 after five extra iterations to 12,684 after ten, t
 The fix is in the floorplan. ``flow/macros.tcl`` puts partial placement blockages, 33% at most, over the 120 um at each end of both channels, across the spine included. At global placement these stretches were filled to 6 to 16%.
 
 The pictures show placement density from an earlier placement (run 006), since only the macros and the overflow matter here.
+
+Partial blockages at the channel mouths
+---------------------------------------
+
+The placement with the mouth blockages (run 009 in the table) left the mouths empty, but the router overflowed by 13,086, 7,569 and 7,901 after five, ten and fifteen iterations. The overflow sat in the same places (picture below): the wires out of a channel still have to turn into the spine or the side bands there, and over banks 0 and 1 the wires from the lower channel to the south band run upright across the SRAMs. The cells at the mouths were not the cause, the width of the passages was.
+
+.. image:: 009_congestion_channel_mouths.png
+   :width: 600
+
+The spine was widened from 120 to 200 um and both channels from 100 to 130 um, which takes 60 um from the north band (now 184.7 um) and 40 um from each side band (now 348 um). A trial global route of that placement before the clock tree overflowed by 1,466, 402, 230 and 156 after five, ten, fifteen and twenty iterations, so the run went on to the clock tree.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the core flow or the bench, read at the last stage it reached. Timing is at the slow corner for setup and the fast corner for hold, with scan, clock gates, 5% OCV and the specification's uncertainty, before any clock tree. The record of each deciding run is beside this table.
+Each row is one run of the core flow or the bench, read at the last stage it reached. Timing is at the slow corner for setup and the fast corner for hold, with scan, clock gates, 5% OCV and the specification's uncertainty. Up to run 006 it is read before any clock tree. From run 007 on it is the flow's own figure after the clock tree's repair, on placement parasitics. Overflow is the global router's total after its last iteration. The record of each deciding run is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,43 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - not run
      - 0.934
      - :doc:`006_placement_final_rtl`
+   * - clock tree with SRAM and divider taps
+     - 4
+     - clock tree, repair
+     - -0.017
+     - -0.0
+     - 0.050 (margin met)
+     - not routed
+     - not run
+     - 
+     - :doc:`007_clock_tree`
+   * - first global route
+     - 4
+     - global route, stopped
+     - -0.017
+     - -0.0
+     - 0.050
+     - 13,750 (floorplan reserves), 2,183 (reserves 0.30)
+     - not run
+     - 
+     - :doc:`008_global_route_congestion`
+   * - channel ends held to a third
+     - 4
+     - global route, stopped
+     - -0.550 (``scan_en`` enables)
+     - -211.0
+     - 0.050
+     - 7,901
+     - not run
+     - 
+     - :doc:`008_global_route_congestion`
+   * - spine 200 um, channels 130 um
+     - 4
+     - global route
+     - -0.003
+     - -0.0
+     - 0.050
+     - 63 (reserves 0.15, accepted for detailed routing)
+     - 
+     - 
+     - :doc:`010_wide_spine`

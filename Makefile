@@ -9,7 +9,7 @@ CHIP_CFG = signoff/leatherback_chip.toml
 .PHONY: help ci bench bench-core signoff chip-signoff
 
 help:
-	@echo "make ci         what CI runs: bench of both levels, mutants, core placement, floorplan check, early sign-off"
+	@echo "make ci         what CI runs: bench of both levels, coverage, mutants, core placement, floorplan check, early sign-off, reset simulation"
 	@echo "make bench      the chip testbench under sign-off"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make core-place the core through global placement"
@@ -26,11 +26,12 @@ bench-core:
 # Sign-off's verdict is OPEN (exit 0) while every failure stands in signoff/pending.
 ci:
 	signoff run $(CORE_CFG) --only lock,design,bench --out build/signoff-core-ci
-	signoff run $(CHIP_CFG) --only lock,design,bench,mutants --out build/signoff-chip-ci
+	signoff run $(CHIP_CFG) --only lock,design,bench,coverage,mutants --out build/signoff-chip-ci
 	$(MAKE) core-place
 	$(MAKE) check-floorplan
 	$(MAKE) core-early
 	$(MAKE) chip-early
+	$(MAKE) reset-x
 
 # SIGN-OFF
 # Both levels from the sources to GDS, the command at each level, then the

@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 
 # CORE
 .PHONY: core-synth core-floorplan core-place core-cts core-route core-final core-views
-.PHONY: core-signoff core-placed-timing core-picture core-early
+.PHONY: core-signoff core-abstract core-placed-timing core-picture core-early
 
 # Stages whose inputs are unchanged in content are kept (flow/stamps.py).
 STAMPS = python3 flow/stamps.py
@@ -75,16 +75,20 @@ core-signoff: core-final
 	$(MAKE) --no-print-directory core-fill
 	signoff run signoff/leatherback_core.toml -j $(SIGNOFF_CORES) --out $(CORE_SIGNOFF)
 
-core-views:
+# The abstract and the filled GDS need only the routed core, so the chip can
+# be laid out while the core's sign-off runs.
+core-abstract:
 	mkdir -p $(CORE_VIEWS)
+	VIEWS_DIR=$(CORE_VIEWS) CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(OPENROAD) -log $(CORE_VIEWS)/lef.log <(echo "read_db $(CORE_RESULTS)/6_final.odb; source flow/core_abstract.tcl")
+	cp $(CORE_FILLED) $(CORE_VIEWS)/leatherback_core.gds
+
+core-views: core-abstract
 	for corner in slow typ fast; do \
 	  spef=$$(ls $(CORE_SIGNOFF)/parasitics/*$$corner*.spef | head -1); \
 	  VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DIR=$(CORE_VIEWS) VIEW_ODB=$(CORE_RESULTS)/6_final.odb \
 	    $(OPENROAD) flow/core_views.tcl -log $(CORE_VIEWS)/$$corner.log || exit 1; \
 	done
-	VIEWS_DIR=$(CORE_VIEWS) CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(OPENROAD) -log $(CORE_VIEWS)/lef.log <(echo "read_db $(CORE_RESULTS)/6_final.odb; source flow/core_abstract.tcl")
-	cp $(CORE_FILLED) $(CORE_VIEWS)/leatherback_core.gds
 
 # CHIP
 .PHONY: chip-netlist chip-synth chip-floorplan chip-early

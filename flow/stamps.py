@@ -11,6 +11,7 @@ import glob
 import hashlib
 import os
 import sys
+import time
 
 # Each stage: results prefixes, input files, and the sections of the flow
 # configuration that it reads.
@@ -100,6 +101,7 @@ def main():
     last = sys.argv[3] if len(sys.argv) > 3 else None
     setting = LEVELS[level]
     prefixes = {stage: files for stage, files, _, _ in setting["stages"]}
+    clock = [time.time()]
     for stage, digest in stage_hashes(level):
         path = os.path.normpath(stamp_path(level, stage))
         files = stage_files(level, prefixes[stage])
@@ -119,10 +121,11 @@ def main():
             return
         if stage == "synth":
             for root, _, names in os.walk(setting["objects"]):
-                for name in names:
-                    os.utime(os.path.join(root, name))
-        for name in files:
-            os.utime(name)
+                files.extend(os.path.join(root, name) for name in names)
+        # Each file keeps its place in the order in which make wrote them.
+        for name in sorted(files, key=os.path.getmtime):
+            clock[0] += 0.01
+            os.utime(name, (clock[0], clock[0]))
     if action == "restore":
         print(f"stamps: {level} is up to date")
 

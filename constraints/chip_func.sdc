@@ -89,8 +89,10 @@ set_max_delay 8.333 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # TEST PINS
-# scan_en is static in functional mode and timed as an input of clk_core, so
-# that shift paths are repaired with the functional clocks.
+# The board holds scan_en low in functional mode. The chip has no cells of
+# its own to repair, and the core's shift and capture paths are timed in mode
+# shift. The input delays keep the budget stated.
+set_case_analysis 0 [get_ports scan_en]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]

@@ -116,3 +116,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 
      - 
      - :doc:`010_wide_spine`
+   * - chip on the draft core abstract
+     - 4
+     - chip GDS with seal ring and fill, empty core cell
+     - -0.280 (chip ports, draft views)
+     - 
+     - -0.347
+     - 0 (124 nets)
+     - not run
+     - 
+     - :doc:`011_chip_draft`

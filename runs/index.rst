@@ -108,7 +108,7 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - :doc:`008_global_route_congestion`
    * - spine 200 um, channels 130 um
      - 4
-     - global route
+     - detailed route, fourth iteration (24,096 violations after the third), stopped
      - -0.003
      - -0.0
      - 0.050

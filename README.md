@@ -2,9 +2,9 @@
 
 Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a full chip in IHP SG13G2. It sits between a two-channel proximity radio and the payload's downlink controller and buffers CCSDS Proximity-1 Version-3 transfer frames (up to 1,024 bytes, CRC-32) for up to four surface sessions in both directions. Sequence-controlled forward frames are held in the buffer until the surface acknowledges them, and go-back-N resends them from there. The core runs at 120 MHz with eight two-port 512x32 SRAM banks, two 256x32 table SRAMs and 78 pads in a CQFP-80 package.
 
-![Placed core](runs/010_congestion_wide_spine.png)
+![Placed core](runs/010_placement_wide_spine.png)
 
-The design is **not signed off**. This is the first full pass: both levels go from the RTL to GDS and through a whole `signoff run`, and the results below are its figures, misses included. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The first full pass is under way: the core is placed, has its clock trees and is in detailed routing, and the chip's pad ring, rings, straps, routing, seal ring and fill are built and checked against a draft abstract of the core. Neither level has had a whole `signoff run` yet, so [signoff/pending](signoff/pending) is empty and the misses found so far are listed below with their figures.
 
 ## RTL freeze
 
@@ -26,13 +26,22 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst).
 | throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass | CI |
 | coverage | 90% of lines and branches | 99.73% of lines, 99.23% of branches | CI |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 90% | CI |
+| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, all shift through after the clock tree (`make scan-shift`) | 011 |
+| reset | no control output unknown after reset | passes (`make reset-x`, RTL in Icarus) | CI |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the chip GDS (`make chip-tm2`) | 011 |
+| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 011 |
+| host, receive, SPI budgets | 13.0/2.0, 9.0/1.0, 45% | at the chip's pins with draft core views: met but `spi_mosi` hold (-0.041 ns, fast) | 011 |
+| transmit budget | 7.5 ns against the forwarded clock | not timed at the chip: the core's view has no arcs for the transmit data (record 011); flat timing waits for the routed core | 011 |
+| DRC, LVS, antennas, IR drop | clean, 3% (chip 1.0%, core 2.0%) | not run on the routed core yet; the chip's own wiring passes routing and antenna checks | 011 |
 
 ## Open items
 
-- The core is in detailed routing on the floorplan of run 010. Its GDS, the whole sign-off of both levels, the chip's assembly with the routed core, the timing views and the own checks on the final layout (scan shift on the final netlist, final utilization, TopMetal2 spacing and pad list on the assembled chip, flat timing and the board timing sheet) follow from that database. `doc/board_timing.rst` is not written yet, since flat timing needs both levels' extracted parasitics.
+- Detailed routing of the core (run 010) went from 45,491 violations after the first iteration to 26,771 and 24,096, with most of them shorts and spacing on Metal2, where the global router was given a reserve of only 0.15. It had reached its fourth iteration when this pass closed, without a routed database, so the next pass starts again from global routing and weighs the Metal2 reserve against the overflow.
+- The core's GDS, the whole sign-off of both levels, the chip's assembly with the routed core, the timing views and the own checks on the final layout (scan shift on the final netlist, final utilization, TopMetal2 spacing and pad list on the assembled chip, flat timing and the board timing sheet) follow from the routed database. `doc/board_timing.rst` is not written yet, since flat timing needs both levels' extracted parasitics.
 - The tree builder clones the `clk_half` gate and its test mux. In run 010 the clone's branch reached its 133 flops about 2.4 ns after `clk_core` (placement parasitics), because the divider fed the clone through a data buffer. `flow/clock_taps.tcl` now treats every copy of the gate as a clock load, which takes effect from the next clock tree.
 - Global routing leaves 63 overflows to detailed routing, and timing repair at global routing is skipped (run 010), so the last repairs fall to an ECO on the routed database, which is not written yet.
 - R18 of the design review: the banks' DOUT registers are not placed beside their pins by script.
+- Chip timing with the draft core views (record 011): `irq` misses its 8.333 ns bound by 0.280 ns at the slow corner, `spi_mosi` hold by 0.041 ns at the fast corner, `scan_en` hold in `shift` by 0.347 ns, and in `shift` the forwarded clock outputs miss the tester's 20 ns budget by 7.5 ns because they launch on the falling edge. The core's timing view gives the transmit data no arcs, since their launch clock is generated inside the core.
 - The clock-path slew script of the requirements applies where the SDC limits clock-path slew. Our SDC limits every transition to 0.75 ns with no separate clock-path limit, so the script is not written, and sign-off's electrical check holds clock pins to the same 0.75 ns.
 - Two mutants survive because the interface note gives no latency for them, and four bench checks were narrowed to what the note binds (verification note).
 

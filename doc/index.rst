@@ -8,6 +8,7 @@ Leatherback-RFS
    interface
    units
    physical
+   pads
    integration
    models
    verification

@@ -17,12 +17,14 @@ The chip reads the core through the views that the core's own flow writes into `
      - abstract for placement and routing, supply pins on TopMetal1
    * - ``leatherback_core_slow.lib``, ``_fast.lib``, ``_typ.lib``
      - timing at each corner, each written in a session with that corner alone
-   * - final GDS of the core
-     - merged into the chip's GDS
+   * - ``leatherback_core.gds``
+     - the core's GDS with its Activ and GatPoly fill, merged into the chip's GDS
    * - RTL
      - stays in the chip's design list, so the chip's testbench tests the core where it stands (``dut.u_core``)
 
-Each timing view is written in a session of its own, without ``set_driving_cell`` in the constraints. With several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip.
+Each timing view is written in a session of its own, without ``set_driving_cell`` in the constraints. With several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip. The views are written from the parasitics that the core's sign-off extracted. The LEF carries the antenna areas of the cells behind each pin, which OpenROAD's abstract leaves out.
+
+The views cannot carry the transmit interface. With the forwarded clocks defined on the core's output ports, ``write_timing_model`` made ``txa_clk`` a clock pin timed against itself and gave the transmit data no arcs. The views are therefore written with the forwarded clocks dropped, which times ``txa_clk`` and ``txb_clk`` from ``clk``, but the data, launched by ``clk_half`` inside the core, still have no arcs (run record 011). The transmit budget at the chip's pins is judged by flat timing.
 
 Placement of the core
 ---------------------
@@ -32,8 +34,8 @@ Placement of the core
 Power
 -----
 
-- The chip's core ring (TopMetal1 and TopMetal2, 10 um) joins the four VDD and four VSS pads.
-- TopMetal2 straps across the core connect down to the core's TopMetal1 supply pins through a macro grid that only adds the connection.
+- The chip's core ring (two TopMetal1 lines of 9 um) joins the four VDD and four VSS pads through TopMetal2.
+- TopMetal2 straps across the core (18 pairs, 10 um wide and 5 um apart) connect down to the core's TopMetal1 supply pins through a macro grid that only adds the connection.
 - I/O supplies (IOVDD, IOVSS) stay in the pad ring, joined by abutment.
 - The IR drop limit is 1.0% at the chip and 2.0% inside the core, since their drops add.
 
@@ -50,4 +52,4 @@ The chip's budgets are those of the specification at the pins. The core's budget
 Test
 ----
 
-Scan chains stay inside the core. Chain i enters on ``host_fwd_data[i]`` and leaves on ``host_ret_data[i]``, through the functional pads, so the chip adds no test pins. ``test_mode`` and ``scan_en`` come straight from their pads.
+Scan chains stay inside the core. Chain i enters on ``host_fwd_data[i]`` and leaves on ``host_ret_data[i]``, through the functional pads, so the chip adds no test pins. ``test_mode`` and ``scan_en`` come straight from their pads. In ``func`` the chip's constraints hold ``scan_en`` at 0, as the board does, because the core's view times it into every scan and clock-gate enable.

@@ -27,16 +27,19 @@ Holding the spine back pushed its cells farther out and made the overflow worse,
 Detailed routing
 ----------------
 
-With timing repair at global routing left for the routed database (its incremental routes ran for over 20 minutes with the overflow left) the database went to detailed routing at 8 threads. The first iterations each took 13 to 20 minutes::
+With timing repair at global routing left for the routed database (its incremental routes ran for over 20 minutes with the overflow left) the database went to detailed routing at 8 threads. The iterations each took 12 to 20 minutes::
 
    [INFO DRT-0199]   Number of violations = 45491.
    [INFO DRT-0199]   Number of violations = 26771.
    [INFO DRT-0199]   Number of violations = 24096.
+   [INFO DRT-0199]   Number of violations = 6645.
+   [INFO DRT-0199]   Number of violations = 5286.
+   (after the third iteration)
    Viol/Layer      Metal2 Metal3 Metal4 Metal5
    Metal Spacing     6504    173    178     23
    Short            13861   2135    784    429
 
-Most violations are shorts and spacing on Metal2, which carries the pin access and was given a reserve of only 0.15 at global routing; the global router used 33% of its Metal2 tracks overall, but the pins crowd it locally. The run was still in its fourth iteration (15,680 violations at 70% of it) when this pass closed, so no routed database came of it. The next attempt weighs a larger Metal2 reserve against the global overflow, and the timing figures of this run are those after the clock tree's repair:
+Most violations are shorts and spacing on Metal2, which carries the pin access and was given a reserve of only 0.15 at global routing; the global router used 33% of its Metal2 tracks overall, but the pins crowd it locally. The run was in its sixth iteration, 5,286 violations after the fifth and each iteration 12 to 20 minutes, when this pass closed, so no routed database came of it. The next attempt weighs a larger Metal2 reserve against the global overflow, and the timing figures of this run are those after the clock tree's repair:
 
    flow, placement parasitics after the tree: setup WNS -0.003 ns on 8 endpoints, hold met with 50 ps margin
    global-route database, placement parasitics: setup WNS -0.33 ns (tx_b ready synchronizer into the scheduler, clk_half to clk_core), hold -0.77 ns on scan inputs (before the clone's clock was defined)

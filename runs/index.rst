@@ -108,7 +108,7 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - :doc:`008_global_route_congestion`
    * - spine 200 um, channels 130 um
      - 4
-     - detailed route, fourth iteration (24,096 violations after the third), stopped
+     - detailed route, sixth iteration (5,286 violations after the fifth), stopped
      - -0.003
      - -0.0
      - 0.050

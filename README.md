@@ -36,7 +36,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst).
 
 ## Open items
 
-- Detailed routing of the core (run 010) went from 45,491 violations after the first iteration to 26,771 and 24,096, with most of them shorts and spacing on Metal2, where the global router was given a reserve of only 0.15. It had reached its fourth iteration when this pass closed, without a routed database, so the next pass starts again from global routing and weighs the Metal2 reserve against the overflow.
+- Detailed routing of the core (run 010) went from 45,491 violations after the first iteration to 26,771, 24,096, 6,645 and 5,286 after the fifth, with most of them shorts and spacing on Metal2, where the global router was given a reserve of only 0.15. Each iteration took 12 to 20 minutes, and the run was in its sixth when this pass closed, without a routed database. The next pass starts again from global routing and weighs the Metal2 reserve against the overflow.
 - The core's GDS, the whole sign-off of both levels, the chip's assembly with the routed core, the timing views and the own checks on the final layout (scan shift on the final netlist, final utilization, TopMetal2 spacing and pad list on the assembled chip, flat timing and the board timing sheet) follow from the routed database. `doc/board_timing.rst` is not written yet, since flat timing needs both levels' extracted parasitics.
 - The tree builder clones the `clk_half` gate and its test mux for the two transmit ports, which sit 1.8 mm apart (OpenROAD offers no switch against it). In run 010 the clone's branch reached its 133 flops about 2.4 ns after `clk_core` (placement parasitics), because the divider fed the clone through a data buffer. `flow/clock_taps.tcl` now treats every copy of the gate as a clock load, but on the same database that still leaves `clk_half` 1.46 ns after `clk_core` on average (transmit A at 4.75 ns, B at 3.84 ns, `clk_core` at 2.84 ns), and moving the clone's branch back under the original mux made transmit A later still (5.17 ns). The divider, gate and mux in `u_clocks` feed a tree across the whole core, which sets this latency. A divider, gate and test mux beside each transmit port, as the architecture already places each forwarded-clock divider, would give each port a local tree; that is an RTL change for the next pass, with this report as its reason.
 - Global routing leaves 63 overflows to detailed routing, and timing repair at global routing is skipped (run 010), so the last repairs fall to an ECO on the routed database, which is not written yet.

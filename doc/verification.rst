@@ -266,4 +266,41 @@ The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,
 
 The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines, the generated C++ shrank from 18.1 MB to 11.4 MB, and the whole check takes 79 s, of which about 50 s is the build. The coverage check takes 85 s, and the mutants check 361 s, down from 1,642 s.
 
-Not run yet: gate-level simulation of the synthesized and final netlists, and the four-state reset simulation.
+Not run yet: gate-level simulation of the synthesized and final netlists.
+
+Own checks
+----------
+
+These checks are the project's own. Sign-off does not make them. Each was run once on a bad input to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (make target)
+     - what it does
+     - result
+     - bad input and what it gave
+   * - ``scan-shift``
+     - shifts a pattern and its inverse through all eight chains of the core's netlist in Icarus, with cell models built from the kit's Liberty, and checks each chain's length and order against the stitcher's chain file
+     - pass on the placed netlist and on the netlist after the clock tree (run 010 database; record 011)
+     - a copy with the scan inputs of chains 2 and 5 swapped at position 400: both chains fail, exit 2. Before the port-reset fix the real netlist failed at the port reset synchronizers of chains 1 to 4 and 6
+   * - ``reset-x``
+     - runs the chip RTL in Icarus with every clock running and ``rst_n`` low for 102 ns, then checks every control output, and data outputs while their valid is low, for x or z at every clock edge for 5 us
+     - pass (1.4 s)
+     - a copy in which the transmit valid flop loses its reset: ``txa_valid`` and ``txb_valid`` unknown in 21 samples, exit 2
+   * - ``chip-tm2``
+     - TM2.bR on the chip's GDS: TopMetal2 shapes over 5 um wide that run beside another for over 50 um must stand 5 um apart
+     - no violation (record 011)
+     - two 10 x 100 um bars 3 um apart (``tests/cases/tm2_bars.py``): one violation, exit 1
+   * - ``pad-list``
+     - writes the pad list from the chip's database and checks 78 pads in the ring order of each side
+     - pass
+     - two pads swapped in a copy of the ring, and one pad removed: each fails with the side and position
+   * - ``flat-timing``, ``board-sheet``
+     - time both levels' netlists with both levels' extracted parasitics, and write the pin-level sheet
+     - run only as a draft without parasitics, since no routed core exists
+     - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails
+   * - ``check-floorplan``, ``check-floorplan-final``
+     - holds the placed or routed core to the utilization, keep-out, pin, macro, chain and layer targets
+     - pass on the run 010 placement (52.0% at synthesis, 58.5% placed)
+     - a bad copy of the database fails (first pass)

@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![Placed core](runs/010_placement_wide_spine.png)
 
-The design is **not signed off**. The first full pass is under way: the core is placed, has its clock trees and is in detailed routing, and the chip's pad ring, rings, straps, routing, seal ring and fill are built and checked against a draft abstract of the core. Neither level has had a whole `signoff run` yet, so [signoff/pending](signoff/pending) is empty and the misses found so far are listed below with their figures.
+The design is **not signed off**. The first full pass is under way: the core is placed and has its clock trees, its first detailed routing stopped short of a routed database, and the chip's pad ring, rings, straps, routing, seal ring and fill are built and checked against a draft abstract of the core. Neither level has had a whole `signoff run` yet, so [signoff/pending](signoff/pending) is empty and the misses found so far are listed below with their figures.
 
 ## RTL freeze
 

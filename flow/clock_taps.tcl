@@ -152,6 +152,11 @@ utl::info FLW 747 [format "clk_half mean arrival %.3f ns, divider clocked at %.3
   $half_mean $divider_arrival]
 tap $block [list $divider_clock] [expr {$divider_arrival - ($half_mean - $core_mean)}] half_divider_tap
 
+# The early divider gives its data loads hold misses. Their delay cells must go
+# after the data buffer, since one on the divider's own net sat in clk_half's
+# latency (0.78 ns in run 010).
+set_dont_touch [get_nets [[[$divider findITerm Q] getNet] getName]]
+
 # REPORT
 report_wns
 set core_mean [mean_arrival clk_core]

@@ -42,9 +42,16 @@ core-cts: core-place
 	$(CORE_FLOW) cts
 	$(STAMPS) save core cts
 
+# Routing and its ECO stage run on more threads than the rest. The ECO stage
+# reads 5_3_fillcell.odb, writes 5_route.odb and leaves 5_route_eco.txt.
+ROUTE_CORES = 12
+CORE_ECO_DONE = $(CORE_RESULTS)/5_route_eco.txt
+
 core-route: core-cts
 	$(STAMPS) restore core
-	$(CORE_FLOW) route
+	$(CORE_FLOW) route NUM_CORES=$(ROUTE_CORES)
+	test $(CORE_ECO_DONE) -nt $(CORE_RESULTS)/5_3_fillcell.odb || \
+	  $(CORE_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
 	$(STAMPS) save core route
 
 core-final: core-route

@@ -1,5 +1,7 @@
 include = "signoff/leatherback_chip.limits.toml"
 design = "design.json"
+# Time-outs of every tool are tripled for a design of this size.
+patience = 3
 
 [files]
 synth = "build/chip/results/ihp-sg13g2/leatherback_chip/base/1_2_yosys.v"

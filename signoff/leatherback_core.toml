@@ -1,5 +1,7 @@
 include = "signoff/leatherback_core.limits.toml"
 design = "designs/leatherback_core.json"
+# Time-outs of every tool are tripled for a design of this size.
+patience = 3
 
 [files]
 synth = "build/core/results/ihp-sg13g2/leatherback_core/base/1_2_yosys.v"

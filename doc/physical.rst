@@ -145,7 +145,7 @@ The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 bi
 Two kinds of sink are tapped off the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each through a buffer of its own beside the sink:
 
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
-- ``clk_half`` passes the divider flop, its clock gate and the test mux before its own tree, and started about 4.3 ns after ``clk_core`` at the slow corner. The tree builder also gave the divider's output a tree of its own, rooted near the core's middle, so that the clock reached the gate beside the divider by way of the middle. The script removes those buffers and clocks the divider early enough that the two clocks' mean arrivals agree.
+- ``clk_half`` passes the divider flop, its clock gate and the test mux before its own tree, and started about 4.3 ns after ``clk_core`` at the slow corner. The tree builder also gave the divider's output a tree of its own, rooted near the core's middle, so that the clock reached the gate beside the divider by way of the middle. The script removes those buffers and clocks the divider early enough that the two clocks' mean arrivals agree. The early divider gives its data loads hold misses, and in run 010 the repair after the tree mended them with 0.78 ns of delay cells on the divider's own net, which lies in ``clk_half``'s latency. That net is now ``dont_touch``, so the delay goes after the divider's data buffer.
 
 Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 
@@ -296,4 +296,22 @@ Flow
 
 The guards of ``make core-place`` stop the run on a constraint that matches nothing, an unconstrained endpoint, a macro that is not fixed, off the manufacturing grid, outside the core, overlapping another or not in R0 or MX, an illegal cell placement, and a supply pin that is unconnected or a supply net that does not reach all its pins.
 
-Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, because Metal2 carries most pin access. Synthesis and the single-corner steps use the slow corner, and repair sees both the slow and the fast corner with the SRAMs' own views.
+Synthesis and the single-corner steps use the slow corner, and repair sees both the slow and the fast corner with the SRAMs' own views.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. The placer's congestion estimate keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve (``flow/route_layers.tcl``). The global router gets smaller reserves (15%, 15%, 5% and 5%, ``flow/global_route.tcl``), because over the bank block the SRAMs leave only the spine, the channels and part of Metal4 for upright wires, and the larger reserves overflowed there (run records 008 and 010). Detailed routing then works with a crowded Metal2.
+
+Detailed routing stops after twelve iterations (``DETAILED_ROUTE_END_ITERATION``). The run 010 database needed 12 to 20 minutes an iteration, most of it in a few hard regions at the mouths of the channels, so a full convergence would not fit in a working day. What is left stands in the run record and in sign-off's routing and DRC checks.
+
+The ECO stage (``flow/eco.tcl``) runs on the routed database as part of ``make core-route``. It extracts the routed wires and then, in order:
+
+- repairs slew, capacitance and fanout, then setup and hold, with the extracted parasitics for every net that it does not touch;
+- locks every cell that kept its master and legalizes only the new and resized ones;
+- takes the wires off every net of a new or resized cell and routes the whole block globally again, since in a trial on the run 010 global-route database the router's incremental mode broke its own state after the repairs (GRT-0228, GRT-0703) and did not route the nets made before it started;
+- runs the detailed router for at most six iterations, which keeps every wire that is left and lays the rest, then one round of antenna diodes and the router again;
+- places the fill cells and joins every new cell to the supplies.
+
+It writes ``5_route.odb`` from ``5_3_fillcell.odb``, so running it again starts from the same routed database, and leaves its counts and worst slacks in ``5_route_eco.txt``.
+

@@ -84,6 +84,59 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["txa_ready", "txb_ready"]
+reason = "the radio's ready inputs, asynchronous to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_in.u_fifo.wr_gray", "u_host_in.u_fifo.rd_gray", "u_host_in.u_fifo.rd_bin[3]",
+        "u_host_out.u_fifo.wr_gray", "u_host_out.u_fifo.rd_gray", "u_host_out.u_fifo.rd_bin[3]",
+        "u_rx_a.u_fifo.wr_gray", "u_rx_b.u_fifo.wr_gray"]
+reason = "Gray pointers of the crossing FIFOs; synthesis merged the top Gray bit with the equal top bit of the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_in.buffer_open", "u_host_out.running", "u_spi.request_toggle"]
+reason = "level flags and the SPI request toggle, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_in.u_fifo.g_entry[*].word", "u_host_out.u_fifo.g_entry[*].word",
+        "u_rx_a.u_fifo.g_entry[*].word", "u_rx_b.u_fifo.g_entry[*].word"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.address", "u_spi.is_read", "u_spi.shift_in"]
+reason = "SPI request fields, held until the request toggle has crossed into clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.reg_rdata"]
+to = ["u_spi.shift_out"]
+reason = "read data is held in clk_core for the turnaround bits before the SPI slave loads it on spi_clk (interface note, SPI reads)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_clocks.port_enable"]
+modes = ["func"]
+reason = "chip reset and port soft resets, each released through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocks.u_core_reset.u_second"]
+to = ["u_spi.*"]
+reason = "the SPI slave leaves reset while spi_sclk is idle, since the master keeps spi_cs_n high until the chip's reset has ended"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n resets every flop directly and the tester holds it high while shifting"
+
 # CORNERS
 # The pads' views join each corner, for the chip wrapper in which the bench tests the core.
 [[corner]]

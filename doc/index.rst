@@ -9,6 +9,7 @@ Leatherback-RFS
    units
    physical
    pads
+   board_timing
    integration
    models
    verification

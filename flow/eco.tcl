@@ -14,10 +14,14 @@ foreach inst [$block getInsts] {
 }
 
 # PARASITICS
-# The routed wires are extracted once. Nets that the repairs create or change
-# are estimated from their global routes.
+# The routed wires are extracted once. Timing reads them only from a SPEF, and
+# without it the first trial repaired on bare pins (setup +1.22 ns, where
+# sign-off read -5.54 ns). Nets that the repairs create or change are
+# estimated from their placement.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -105,6 +109,8 @@ check_placement -verbose
 
 # RESULT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

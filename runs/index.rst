@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the core flow or the bench, read at the last stage it reached. Timing is at the slow corner for setup and the fast corner for hold, with scan, clock gates, 5% OCV and the specification's uncertainty. Up to run 006 it is read before any clock tree. From run 007 on it is the flow's own figure after the clock tree's repair, on placement parasitics. Overflow is the global router's total after its last iteration. The record of each deciding run is beside this table.
+Each row is one run of the core flow or the bench, read at the last stage it reached. Timing is at the slow corner for setup and the fast corner for hold, with scan, clock gates, 5% OCV and the specification's uncertainty. Up to run 006 it is read before any clock tree. From run 007 on it is the flow's own figure after the clock tree's repair, on placement parasitics, and from run 012 on it is sign-off's, on extracted parasitics, where a run reached it. Overflow is the global router's total after its last iteration. The record of each deciding run is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,24 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - not run
      - 
      - :doc:`011_chip_draft`
+   * - detailed routing capped at 13 iterations, chip assembled
+     - 4
+     - core and chip GDS, whole sign-off of both levels
+     - -5.541 (sign-off, extracted)
+     - -1,177
+     - -1.539 (slow), -0.634 (fast)
+     - 63
+     - 958 (router), 273 shorts
+     - 
+     - :doc:`012_routed_core_signoff`
+   * - timing repair at global routing
+     - 4
+     - detailed route, ninth iteration (9,588 violations after the eighth), stopped
+     - -0.116 (global-route estimate)
+     - -0.4
+     - -1.256 (estimate, 50 ps margin not met)
+     - 3,071 after the repairs (42 before)
+     - 
+     - 
+     - :doc:`013_repair_at_global_route`
+

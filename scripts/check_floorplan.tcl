@@ -30,6 +30,7 @@ proc cell_area {block {skip_buffers 0}} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {$skip_buffers && [string match sg13g2_buf_* [$master getName]]} continue
+    if {[string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
@@ -132,9 +133,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-      lappend failures "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+    set layer [[$decoder getLayer] getName]
+    if {$layer ni $signal_layers} {
+      lappend failures "net [$net getName] is routed on $layer"
       break
     }
   }

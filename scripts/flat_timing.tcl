@@ -73,10 +73,11 @@ read_sdc [need constraints/chip_$mode.sdc]
 
 # CORE INTERNALS
 # The chip's SDC sees the core as a block, so the core's own clock and its
-# crossing bounds are added here, as its functional constraints give them.
+# crossing bounds are added here, as its functional constraints give them,
+# on every copy of the clk_half gate that the clock tree builder made.
 if {$mode eq "func"} {
   create_generated_clock -name clk_half -source [get_ports clk] -divide_by 2 \
-    [get_pins u_core/u_clocks.u_half_gate.u_cell/CLK]
+    [get_pins u_core/*u_clocks.u_half_gate.u_cell/CLK]
   set_clock_uncertainty -setup 0.50 [get_clocks clk_half]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
@@ -107,6 +108,11 @@ if {!$draft} {
       dict set missing $section {}
     } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> driver]} {
       if {$section eq "unannotated" && ([string first / $driver] < 0 || [string match pad_*/pad $driver])} continue
+      # The clock tree's dummy loads drive no net, so they have nothing to annotate.
+      if {$section eq "unannotated"} {
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+      }
       dict lappend missing $section $driver
     }
   }

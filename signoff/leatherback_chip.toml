@@ -59,6 +59,13 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops are swapped in and stitched inside the core's own flow"
 
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+reason = "the core releases rst_n through its own reset synchronizers, which the core's crossings check holds to the reset scheme"
+
 # CORNERS
 # The pads' views join each corner of the kit.
 [[corner]]

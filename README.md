@@ -2,9 +2,9 @@
 
 Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a full chip in IHP SG13G2. It sits between a two-channel proximity radio and the payload's downlink controller and buffers CCSDS Proximity-1 Version-3 transfer frames (up to 1,024 bytes, CRC-32) for up to four surface sessions in both directions. Sequence-controlled forward frames are held in the buffer until the surface acknowledges them, and go-back-N resends them from there. The core runs at 120 MHz with eight two-port 512x32 SRAM banks, two 256x32 table SRAMs and 78 pads in a CQFP-80 package.
 
-![Placed core](runs/010_placement_wide_spine.png)
+![The assembled chip, run 012](runs/012_chip_routed.png)
 
-The design is **not signed off**. The first full pass is under way: the core is placed and has its clock trees, its first detailed routing stopped short of a routed database, and the chip's pad ring, rings, straps, routing, seal ring and fill are built and checked against a draft abstract of the core. Neither level has had a whole `signoff run` yet, so [signoff/pending](signoff/pending) is empty and the misses found so far are listed below with their figures.
+The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012). The core's detailed routing was stopped after 13 iterations with 958 violations, its timing was not repaired after global routing, and the ECO stage that should repair it on the routed database has not yet run through, so the core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
 
 ## RTL freeze
 
@@ -12,38 +12,43 @@ The RTL is frozen as of this pass. From now on an RTL change needs a reason from
 
 ## Targets
 
-Figures name the run that made them; runs are in [runs/](runs/index.rst).
+Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns (120 MHz) at the slow corner | after the clock tree's repair on placement parasitics: WNS -0.003 ns; sign-off figures pending | 010 |
-| hold | at both corners | met with 50 ps margin after the tree's repair (flow); sign-off figures pending | 010 |
-| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 1.09 to 1.28 ns (run 007 placement) | 007 |
-| starting utilization | 52% | 52.0% (58.5% placed) | 010 |
+| core clock | 8.333 ns (120 MHz) at the slow corner | setup -5.541 ns on 1,289 endpoints (core sign-off), -5.660 ns in flat timing | 012 |
+| hold | at both corners | -1.539 ns slow, -0.634 ns fast in `func` (core sign-off); -3.277 ns in `shift` | 012 |
+| slew | 0.75 ns | 3,724 pins over at the slow corner, worst 4.309 ns | 012 |
+| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 0.99 to 1.19 ns (after the clock tree, placement parasitics; the routed database of run 012 has this tree) | 010 |
+| starting utilization | 52% | 52.0% (62.1% placed and routed, fill cells not counted) | 012 |
 | die | larger of 52% and the pad ring | 2,987.2 x 2,410 um (ring minimum 2,800 x 2,160) | 010 |
 | cells | about 31,000 | 41,236 logic cells at 4 sessions | 001 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 010 |
-| throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass | CI |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 012 |
+| throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass on RTL and on the core's netlists | 012 |
 | coverage | 90% of lines and branches | 99.73% of lines, 99.23% of branches | CI |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 90% | CI |
-| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, all shift through after the clock tree (`make scan-shift`) | 011 |
-| reset | no control output unknown after reset | passes (`make reset-x`, RTL in Icarus) | CI |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the chip GDS (`make chip-tm2`) | 011 |
-| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 011 |
-| host, receive, SPI budgets | 13.0/2.0, 9.0/1.0, 45% | at the chip's pins with draft core views: met but `spi_mosi` hold (-0.041 ns, fast) | 011 |
-| transmit budget | 7.5 ns against the forwarded clock | not timed at the chip: the core's view has no arcs for the transmit data (record 011); flat timing waits for the routed core | 011 |
-| DRC, LVS, antennas, IR drop | clean, 3% (chip 1.0%, core 2.0%) | not run on the routed core yet; the chip's own wiring passes routing and antenna checks | 011 |
+| mutants | 85% of 30, 70% of 20 in control | chip's draw 90% and 90% (CI); core's draw 73.3% and 85% | 012 |
+| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.73 ns, hold margin 0.68 ns (board sheet) | 012 |
+| host outputs | 8.0 ns into 10 pF | smallest margin 3.62 ns | 012 |
+| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.13 ns (hold, `rxa_start`) | 012 |
+| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.81 ns (`txa_start`, slow) | 012 |
+| SPI | 45% each way | `spi_mosi` hold -0.10 ns (fast), -0.06 ns (slow) | 012 |
+| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, all shift through on the final netlist (`make scan-shift`) | 012 |
+| reset | no control output unknown after reset | passes (`make reset-x`) | 012 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 012 |
+| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 012 |
+| IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 012 |
+| DRC, LVS, antennas | clean | core: 958 routing violations, 53 shorts in LVS, 302 antenna nets | 012 |
 
 ## Open items
 
-- Detailed routing of the core (run 010) went from 45,491 violations after the first iteration to 26,771, 24,096, 6,645 and 5,286 after the fifth, with most of them shorts and spacing on Metal2, where the global router was given a reserve of only 0.15. Each iteration took 12 to 20 minutes, and the run was in its sixth when this pass closed, without a routed database. The next pass starts again from global routing and weighs the Metal2 reserve against the overflow.
-- The core's GDS, the whole sign-off of both levels, the chip's assembly with the routed core, the timing views and the own checks on the final layout (scan shift on the final netlist, final utilization, TopMetal2 spacing and pad list on the assembled chip, flat timing and the board timing sheet) follow from the routed database. `doc/board_timing.rst` is not written yet, since flat timing needs both levels' extracted parasitics.
-- The tree builder clones the `clk_half` gate and its test mux for the two transmit ports, which sit 1.8 mm apart (OpenROAD offers no switch against it). In run 010 the clone's branch reached its 133 flops about 2.4 ns after `clk_core` (placement parasitics), because the divider fed the clone through a data buffer. `flow/clock_taps.tcl` now treats every copy of the gate as a clock load, but on the same database that still leaves `clk_half` 1.46 ns after `clk_core` on average (transmit A at 4.75 ns, B at 3.84 ns, `clk_core` at 2.84 ns), and moving the clone's branch back under the original mux made transmit A later still (5.17 ns). The divider, gate and mux in `u_clocks` feed a tree across the whole core, which sets this latency. A divider, gate and test mux beside each transmit port, as the architecture already places each forwarded-clock divider, would give each port a local tree; that is an RTL change for the next pass, with this report as its reason.
-- Global routing leaves 63 overflows to detailed routing, and timing repair at global routing is skipped (run 010), so the last repairs fall to an ECO on the routed database, which is not written yet.
-- R18 of the design review: the banks' DOUT registers are not placed beside their pins by script.
-- Chip timing with the draft core views (record 011): `irq` misses its 8.333 ns bound by 0.280 ns at the slow corner, `spi_mosi` hold by 0.041 ns at the fast corner, `scan_en` hold in `shift` by 0.347 ns, and in `shift` the forwarded clock outputs miss the tester's 20 ns budget by 7.5 ns because they launch on the falling edge. The core's timing view gives the transmit data no arcs, since their launch clock is generated inside the core.
-- The clock-path slew script of the requirements applies where the SDC limits clock-path slew. Our SDC limits every transition to 0.75 ns with no separate clock-path limit, so the script is not written, and sign-off's electrical check holds clock pins to the same 0.75 ns.
-- Two mutants survive because the interface note gives no latency for them, and four bench checks were narrowed to what the note binds (verification note).
+- Routing of the core: 958 violations were left after 13 iterations of detailed routing (4 hours 50 minutes), nearly all in the spine where the two channels cross it (record 012). The floorplan is the cause, and the next one holds the spine's cells back from both crossings.
+- Timing and slew of the core: global routing shows long detoured wires that placement did not, and no repair has followed it on the routed database. Repair at global routing itself raised the overflow from 42 to 3,071 (record 013). The ECO stage on the routed database (`flow/eco.tcl`) is written, but its trial first repaired without loading the extracted parasitics (now mended) and its detailed route then stopped on the router's own off-grid pin jogs (DRT-1010), which it does not yet clear.
+- Port skew and `clk_half`: the early divider flop counts as a port register 1.86 ns from the mean, and the tree builder's clone of the `clk_half` gate still splits that clock. A divider, gate and test mux beside each transmit port is the RTL change that this calls for.
+- Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off now shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
+- Chip: every gate-level bench run on the chip's synthesized netlist stops with two errors at 284.4 ns (transmit frames cut after 0 bytes), from every start, while the RTL bench and the core's gate-level runs pass; the cause is not found. `spi_mosi` misses hold by up to 0.10 ns at the chip's pins, and in `shift` the forwarded clock outputs miss the tester's 20 ns (falling-edge launch) and `scan_en` misses hold by 1.02 ns.
+- The core's timing view still has no arcs for the transmit data, so the chip's own sign-off leaves them unconstrained; flat timing and the board sheet time them (3.8 ns of margin).
+- The core's own mutant draw catches 22 of 30 (73.3%); its eight survivors need better tests (verification note).
+- The clock-path slew script of the requirements applies where the SDC limits clock-path slew. Our SDC limits every transition to 0.75 ns with no separate clock-path limit, so the script is not written, and sign-off's `clocks` check holds clock pins to its own 150 ps limit (430 pins over at the typical corner, run 012).
 
 ## Use
 

@@ -266,7 +266,38 @@ The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,
 
 The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines, the generated C++ shrank from 18.1 MB to 11.4 MB, and the whole check takes 79 s, of which about 50 s is the build. The coverage check takes 85 s, and the mutants check 361 s, down from 1,642 s.
 
-Not run yet: gate-level simulation of the synthesized and final netlists.
+Gate-level simulation ran in the whole sign-off of run 012. On the core's synthesized and final netlists, placed in the chip bench, all eleven runs pass from three random starts and from all ones. On the chip's synthesized netlist every run fails from every start with two errors at 284.4 ns, a transmit frame on each channel cut after 0 bytes, and the cause is not found yet.
+
+The core's own mutant draw in that run caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. The survivors are listed below and need better tests. None has been read against the interface note yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - place
+     - mutation
+   * - ``register_file.sv:119``
+     - bit 3 of ``reuse_limit`` inverted
+   * - ``egress_stream.sv:269``
+     - ``!soft_reset`` stuck at 1 in transmit B's FIFO write
+   * - ``queue_table_port.sv:44``
+     - ``~seen`` stuck at 1 in the link table's acknowledgement
+   * - ``clock_reset.sv:129``
+     - ``half_phase`` inverted into ``txb_clk``
+   * - ``queue_free_walk.sv:58``
+     - ``left`` never reset
+   * - ``sram_table.sv:22``
+     - the link table's ``mem_read`` stuck at 1
+   * - ``leatherback_core.sv:534``
+     - a bit of transmit A's done descriptor stuck at 0 in the direction test of the tracker's cut
+   * - ``egress_stream.sv:124``
+     - the host output's ``frame_cut_q`` never reset
+   * - ``retransmit_tracker.sv:371`` (control)
+     - the ``debt`` test inverted in the acknowledgement pop
+   * - ``queue_read_table.sv:174`` (control)
+     - ``release_match[5]`` stuck at 0
+   * - ``ingress_stream.sv:322`` (control)
+     - the value after a soft reset of receive B's ``spare_valid_q`` stuck at 0
 
 Own checks
 ----------
@@ -282,7 +313,7 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - bad input and what it gave
    * - ``scan-shift``
      - shifts a pattern and its inverse through all eight chains of the core's netlist in Icarus, with cell models built from the kit's Liberty, and checks each chain's length and order against the stitcher's chain file
-     - pass on the placed netlist and on the netlist after the clock tree (run 010 database; record 011)
+     - pass on the placed netlist, on the netlist after the clock tree (run 010 database; record 011) and on the final netlist of run 012
      - a copy with the scan inputs of chains 2 and 5 swapped at position 400: both chains fail, exit 2. Before the port-reset fix the real netlist failed at the port reset synchronizers of chains 1 to 4 and 6
    * - ``reset-x``
      - runs the chip RTL in Icarus with every clock running and ``rst_n`` low for 102 ns, then checks every control output, and data outputs while their valid is low, for x or z at every clock edge for 5 us
@@ -290,7 +321,7 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - a copy in which the transmit valid flop loses its reset: ``txa_valid`` and ``txb_valid`` unknown in 21 samples, exit 2
    * - ``chip-tm2``
      - TM2.bR on the chip's GDS: TopMetal2 shapes over 5 um wide that run beside another for over 50 um must stand 5 um apart
-     - no violation (record 011)
+     - no violation (records 011 and 012)
      - two 10 x 100 um bars 3 um apart (``tests/cases/tm2_bars.py``): one violation, exit 1
    * - ``pad-list``
      - writes the pad list from the chip's database and checks 78 pads in the ring order of each side
@@ -298,9 +329,9 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - two pads swapped in a copy of the ring, and one pad removed: each fails with the side and position
    * - ``flat-timing``, ``board-sheet``
      - time both levels' netlists with both levels' extracted parasitics, and write the pin-level sheet
-     - run only as a draft without parasitics, since no routed core exists
-     - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails
+     - run 012: negative slack in both modes (record 012); the sheet shows every interface but SPI within its budget
+     - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails. The first real run also stopped on the clock tree's dummy loads and on the transmit outputs left unclocked, both mended (record 012)
    * - ``check-floorplan``, ``check-floorplan-final``
      - holds the placed or routed core to the utilization, keep-out, pin, macro, chain and layer targets
-     - pass on the run 010 placement (52.0% at synthesis, 58.5% placed)
-     - a bad copy of the database fails (first pass)
+     - pass on the run 010 placement (52.0% at synthesis, 58.5% placed) and on the routed core of run 012 (62.1% placed, fill cells not counted)
+     - a bad copy of the database fails (first pass); the routed-layer test, first exercised in run 012, fails with Metal5 taken out of its layer list

@@ -303,7 +303,7 @@ Routing
 
 Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. The placer's congestion estimate keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve (``flow/route_layers.tcl``). The global router gets smaller reserves (15%, 15%, 5% and 5%, ``flow/global_route.tcl``), because over the bank block the SRAMs leave only the spine, the channels and part of Metal4 for upright wires, and the larger reserves overflowed there (run records 008 and 010). Detailed routing then works with a crowded Metal2.
 
-Detailed routing stops after twelve iterations (``DETAILED_ROUTE_END_ITERATION``). The run 010 database needed 12 to 20 minutes an iteration, most of it in a few hard regions at the mouths of the channels, so a full convergence would not fit in a working day. What is left stands in the run record and in sign-off's routing and DRC checks.
+Detailed routing stops after its iteration 12, the thirteenth (``DETAILED_ROUTE_END_ITERATION = 12``). In run 012 the iterations took 10 to 52 minutes, the later ones nearly all in one worker, and 958 violations were left, nearly all in the spine where the channels cross it. What is left stands in the run record and in sign-off's routing and DRC checks.
 
 The ECO stage (``flow/eco.tcl``) runs on the routed database as part of ``make core-route``. It extracts the routed wires and then, in order:
 

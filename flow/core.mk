@@ -69,8 +69,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 25 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing had not converged after five iterations of 12 to 20
-# minutes (run 010), so it stops after twelve and leaves what remains to the
-# ECO stage (flow/eco.tcl), which also takes the antenna repair.
+# minutes (run 010), so it stops after iteration 12 and leaves what remains
+# to the ECO stage (flow/eco.tcl), which also takes the antenna repair.
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_ROUTE_ITERATIONS = 6

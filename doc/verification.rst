@@ -266,7 +266,7 @@ The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,
 
 The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines, the generated C++ shrank from 18.1 MB to 11.4 MB, and the whole check takes 79 s, of which about 50 s is the build. The coverage check takes 85 s, and the mutants check 361 s, down from 1,642 s.
 
-Gate-level simulation ran in the whole sign-off of run 012. On the core's synthesized and final netlists, placed in the chip bench, all eleven runs pass from three random starts and from all ones. On the chip's synthesized netlist every run fails from every start with two errors at 284.4 ns, a transmit frame on each channel cut after 0 bytes, and the cause is not found yet.
+Gate-level simulation ran in the whole sign-off of run 012. On the core's synthesized and final netlists, placed in the chip bench, all eleven runs pass from three random starts and from all ones. On the chip's synthesized netlist, which keeps the core as a block so that the core is simulated from its RTL with Verilator's random initial values, every run fails from every start with two errors at 284.4 ns, a transmit frame on each channel cut after 0 bytes. The cause is not found yet. A register behind the transmit outputs that the reset does not clear would give this, and the four-state reset simulation, whose unknowns are not random values, would not show it.
 
 The core's own mutant draw in that run caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. The survivors are listed below and need better tests. None has been read against the interface note yet.
 

@@ -102,7 +102,7 @@ Bench runs are named by their plusarg name.
    * - R18
      - Nothing in the floorplan holds each bank's DOUT register beside its pins, which the read-path margin of 1.7 ns assumes (20 ps of wire). In one placement 174 of 256 ``B_DOUT`` nets ran over 100 um, the longest 1,153 um through two buffers, and the worst slack at placement fell to 1.12 ns before OCV.
      - serious
-     - Open. Place the registers beside the pins by script and check the pin-to-register distance in the floorplan check. Until then the read path is held by sign-off timing alone.
+     - Open. Place the registers beside the pins by script and check the pin-to-register distance in the floorplan check. Until then the read path is held by sign-off timing alone. On the routed core of run 012, sign-off found 75 ``B_DOUT`` pins over the SRAM's 64 fF output limit, the worst at 315 fF.
      - sign-off timing (``B_DOUT`` paths)
    * - R19
      - The documents gave the channels, pair gap and bands in round figures that the row grid does not allow (a channel came out at 131.77 um for 130).

@@ -73,6 +73,23 @@ foreach inst $changed_insts {
     }
   }
 }
+
+# The detailed router cannot read back its own off-grid access jogs at the
+# SRAM pins and the core's edge pins (DRT-1010 in the run 012 trial, on 31
+# nets of SRAM pins and 2 of ports), so every such net is laid again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getBTermCount] > 0} {
+    dict set dirty_nets [$net getName] $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set dirty_nets [$net getName] $net
+      break
+    }
+  }
+}
 foreach net [dict values $dirty_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

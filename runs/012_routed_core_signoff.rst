@@ -97,7 +97,20 @@ The ECO stage (``flow/eco.tcl``) was run on a copy of this database while its si
 
   These are the router's own pin access jogs, at the bank pins (y = 703.21 and 1,160.88 um) and at the core's edge pins, read back from the database. The stage must take the wires off such nets too before it routes, and that is not written yet.
 
-So no database of this pass has been through the ECO stage, and the sign-off figures above are those of the routed database without it.
+A second trial on a fresh copy, with both mends (the SPEF read back, and every net on an SRAM pin or a port rerouted), got past that point::
+
+   worst slack max -4.67                      (OpenRCX, nominal RC, no derate)
+   [INFO RSZ-0034] Found 591 slew violations.
+   [INFO RSZ-0038] Inserted 169 buffers in 630 nets.
+   repair_timing -setup: WNS -4.464 -> -3.001 ns, 864 -> 83 violating endpoints
+   repair_timing -hold:  WNS -0.646 -> -0.305 ns
+   ECO: 1519 new or resized cells
+   ECO: 6504 nets rerouted
+   [INFO GRT-0303] Global routing runtime = 00:06:09
+   ECO: 0 nets without wires or guides
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+The detailed route then started without DRT-1010, but it was still in its first iteration when this pass closed, so no database of this pass has been through the ECO stage, and the sign-off figures above are those of the routed database without it. The repairs also leave setup 3 ns short: the worst path, ``u_egress_b.rd_bank[0]`` through the read data return, needs more than sizing, and the resizer's rebuffering failed on its drivers (RSZ-0075).
 
 Own checks
 ----------

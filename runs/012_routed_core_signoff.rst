@@ -56,7 +56,7 @@ The flow then finished the database (``do-finish``, ``do-gds``), ``make core-fil
 Sign-off of the core
 --------------------
 
-``signoff run signoff/leatherback_core.toml -j 12 --record`` on this database (``build/signoff/leatherback_core``):
+``signoff run signoff/leatherback_core.toml -j 12 --record`` on this database (``build/signoff/leatherback_core``) ended in SIGNOFF FAIL, since the pending list was still empty when it started. It wrote its main figures to ``runs/signoff.csv`` (51,846 synthesized cells, 1.068 mm2 of cells, 69.6 mW).
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ Sign-off of the core
    * - lvs
      - 53 shorts, those of the routing
    * - drc
-     - the kit's deck with the extra rules was still running when this record was written
+     - 181 markers of six rules (M2.b 140, M3.b 14, M2.a 12, M4.b 9, M5.b 5, V2.b 1), all in the spine crossings where routing left its violations; density not checked (87 minutes, most of it the extra rules)
    * - mutants
      - 22 of 30 (73.3%) in the core's own draw, against 85%; 17 of 20 (85%) in control, against 70%
 

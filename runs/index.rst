@@ -133,8 +133,8 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - -1,177
      - -1.539 (slow), -0.634 (fast)
      - 63
-     - 958 (router), 273 shorts
-     - 
+     - 958 (router), 273 shorts, 181 DRC markers
+     - 1.068
      - :doc:`012_routed_core_signoff`
    * - timing repair at global routing
      - 4

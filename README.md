@@ -37,7 +37,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 012 |
 | pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 012 |
 | IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 012 |
-| DRC, LVS, antennas | clean | core: 958 routing violations, 53 shorts in LVS, 302 antenna nets | 012 |
+| DRC, LVS, antennas | clean | core: 181 DRC markers of six rules, 958 routing violations, 53 shorts in LVS, 302 antenna nets; chip: see the pending list | 012 |
 
 ## Open items
 

@@ -110,7 +110,7 @@ A second trial on a fresh copy, with both mends (the SPEF read back, and every n
    ECO: 0 nets without wires or guides
    [INFO DRT-0195] Start 0th optimization iteration.
 
-The detailed route then started without DRT-1010, but it was still in its first iteration when this pass closed, so no database of this pass has been through the ECO stage, and the sign-off figures above are those of the routed database without it. The repairs also leave setup 3 ns short: the worst path, ``u_egress_b.rd_bank[0]`` through the read data return, needs more than sizing, and the resizer's rebuffering failed on its drivers (RSZ-0075).
+The detailed route then started without DRT-1010, but its first iteration ended with 830,839 violations (``[INFO DRT-0199]``), against 45,491 for the first iteration of the whole block's route, and the run was stopped. With fresh guides for every net the router does not keep the wires that were left; it reroutes around them and over them. The ECO stage therefore needs guides only for the nets that it changes, for example the incremental router with the changed nets marked after it starts, or the whole block routed again from the repaired placement. No database of this pass has been through the ECO stage, and the sign-off figures above are those of the routed database without it. The repairs also leave setup 3 ns short: the worst path, ``u_egress_b.rd_bank[0]`` through the read data return, needs more than sizing, and the resizer's rebuffering failed on its drivers (RSZ-0075).
 
 Own checks
 ----------

@@ -42,7 +42,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 ## Open items
 
 - Routing of the core: 958 violations were left after 13 iterations of detailed routing (4 hours 50 minutes), nearly all in the spine where the two channels cross it (record 012). The floorplan is the cause, and the next one holds the spine's cells back from both crossings.
-- Timing and slew of the core: global routing shows long detoured wires that placement did not, and no repair has followed it on the routed database. Repair at global routing itself raised the overflow from 42 to 3,071 (record 013). The ECO stage on the routed database (`flow/eco.tcl`) is written. Its first trial repaired without loading the extracted parasitics and its detailed route stopped on the router's own off-grid pin jogs (DRT-1010). With both mended, the second trial repaired setup from -4.46 to -3.00 ns and hold from -0.65 to -0.31 ns on the flow's extraction and started its detailed route cleanly, but that route had not finished when this pass closed (record 012).
+- Timing and slew of the core: global routing shows long detoured wires that placement did not, and no repair has followed it on the routed database. Repair at global routing itself raised the overflow from 42 to 3,071 (record 013). The ECO stage on the routed database (`flow/eco.tcl`) is written. Its first trial repaired without loading the extracted parasitics and its detailed route stopped on the router's own off-grid pin jogs (DRT-1010). With both mended, the second trial repaired setup from -4.46 to -3.00 ns and hold from -0.65 to -0.31 ns on the flow's extraction, but its detailed route, with fresh guides for every net, ended its first iteration with 830,839 violations and was stopped (record 012). The stage needs guides for the changed nets alone.
 - Port skew and `clk_half`: the early divider flop counts as a port register 1.86 ns from the mean, and the tree builder's clone of the `clk_half` gate still splits that clock. A divider, gate and test mux beside each transmit port is the RTL change that this calls for.
 - Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off now shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
 - Chip: every gate-level bench run on the chip's synthesized netlist stops with two errors at 284.4 ns (transmit frames cut after 0 bytes), from every start, while the RTL bench and the core's gate-level runs pass; the cause is not found. `spi_mosi` misses hold by up to 0.10 ns at the chip's pins, and in `shift` the forwarded clock outputs miss the tester's 20 ns (falling-edge launch) and `scan_en` misses hold by 1.02 ns.

@@ -310,7 +310,7 @@ The ECO stage (``flow/eco.tcl``) runs on the routed database as part of ``make c
 - repairs slew, capacitance and fanout, then setup and hold, with the extracted parasitics for every net that it does not touch;
 - locks every cell that kept its master and legalizes only the new and resized ones;
 - takes the wires off every net of a new or resized cell and routes the whole block globally again, since in a trial on the run 010 global-route database the router's incremental mode broke its own state after the repairs (GRT-0228, GRT-0703) and did not route the nets made before it started;
-- runs the detailed router for at most six iterations, which keeps every wire that is left and lays the rest, then one round of antenna diodes and the router again;
+- runs the detailed router for at most six iterations, then one round of antenna diodes and the router again;
 - places the fill cells and joins every new cell to the supplies.
 
 It writes ``5_route.odb`` from ``5_3_fillcell.odb``, so running it again starts from the same routed database, and leaves its counts and worst slacks in ``5_route_eco.txt``. It has not yet run through: in its second trial (record 012) the detailed router, given fresh guides for every net, did not keep the wires that were left, and its first iteration ended with 830,839 violations.

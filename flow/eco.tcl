@@ -62,8 +62,10 @@ puts "ECO: [llength $changed_insts] new or resized cells"
 # REROUTE
 # The nets of new and resized cells lose their wires. The global router then
 # routes the whole block again, since its incremental mode neither survives
-# the repairs (GRT-0228, GRT-0703) nor routes nets made before it starts. The
-# detailed router keeps every wire that is left and lays the rest.
+# the repairs (GRT-0228, GRT-0703) nor routes nets made before it starts.
+# With fresh guides for every net the detailed router did not keep the wires
+# that were left (830,839 violations after its first iteration in run 012),
+# so this step still needs guides for the changed nets alone.
 set dirty_nets [dict create]
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {

@@ -84,6 +84,29 @@ Sign-off of the core
    * - mutants
      - 22 of 30 (73.3%) in the core's own draw, against 85%; 17 of 20 (85%) in control, against 70%
 
+Sign-off of the chip
+--------------------
+
+``signoff run signoff/leatherback_chip.toml -j 12 --record`` on the assembled chip, with the core's abstract, filled GDS and timing views (``build/signoff/leatherback_chip``). The kit's DRC deck with its extra rules had run for two hours without a result when this pass closed, and lvs had not reported, so the run has no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, size, structure, equiv, rtl, placement, macros, grid, routing, antenna, electrical, clocks, parasitics, corners, sdc, exceptions, power, ir
+     - pass
+   * - gatesim
+     - every run on the chip's synthesized netlist, in which the core is simulated from its RTL with random initial values, stops with two errors at 284.4 ns (``txa: frame cut after 0 bytes`` and the same on ``txb``), from every start
+   * - crossings
+     - the transmit data of the core's view have no clock, and ``rst_n`` into ``u_core`` had no entry (written after the run)
+   * - constrained
+     - the twelve transmit data outputs are unconstrained through the core's view; ``u_core/host_clk`` and ``spi_sclk`` have no clock in ``shift``
+   * - slack
+     - ``spi_mosi`` hold -0.025 ns (slow), -0.080 ns (fast) in ``func``; ``txa_clk`` output -7.115 ns in ``shift``; ``scan_en`` hold -1.019 ns in ``shift``
+   * - drc, lvs
+     - no result when the pass closed
+
 ECO stage on this database
 --------------------------
 

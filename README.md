@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip, run 012](runs/012_chip_routed.png)
 
-The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012). The core's detailed routing was stopped after 13 iterations with 958 violations, its timing was not repaired after global routing, and the ECO stage that should repair it on the routed database has not yet run through, so the core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
+The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012); the chip's DRC and LVS had not reported when the pass closed. The core's detailed routing was stopped after 13 iterations with 958 violations, its timing was not repaired after global routing, and the ECO stage that should repair it on the routed database has not yet run through, so the core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
 
 ## RTL freeze
 
@@ -37,7 +37,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 012 |
 | pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 012 |
 | IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 012 |
-| DRC, LVS, antennas | clean | core: 181 DRC markers of six rules, 958 routing violations, 53 shorts in LVS, 302 antenna nets; chip: see the pending list | 012 |
+| DRC, LVS, antennas | clean | core: 181 DRC markers of six rules, 958 routing violations, 53 shorts in LVS, 302 antenna nets; chip: antennas pass, DRC and LVS gave no result inside the pass | 012 |
 
 ## Open items
 

@@ -43,9 +43,9 @@ Clocks and pins
      - transmit pins are sampled at their rising edge
    * - ``spi_sclk``
      - 100 ns
-     - runs only during accesses, ``spi_cs_n`` high for 250 ns between them
+     - runs during accesses, ``spi_cs_n`` high for 250 ns between them, and gives one pulse before the first reset
 
-``test_mode`` and ``scan_en`` stay at 0. ``rst_n`` is low for 200 ns at the start of each run and for exactly 100 ns in the chip reset run.
+``test_mode`` and ``scan_en`` stay at 0. ``rst_n`` starts high and is low for 200 ns from 50 ns at the start of each run, and for exactly 100 ns in the chip reset run. Before that first reset the bench raises ``spi_sclk`` once for 20 ns with ``spi_cs_n`` high, as a master does when it talks to another device on the bus. Both give the flops' edge-triggered reset models an edge to act on from a random start (see the gate-level results under *Results*).
 
 Runs
 ----
@@ -62,19 +62,19 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
    * - ``+test=gobackn``
      - Acknowledgement, repeated and stale PLCWs (behind V(A), ahead of V(S), from the other receive port), PLCW drop interrupt, one go-back for two requests in flight, a request held by the round-trip hold-off and one that acts after it, the reuse limit with its flush, IRQ_STATUS bit and ``irq``, resending from V(A), a lost last frame resent by the acknowledgement timer, the timer standing still while the window is closed, one loss against many requests, the 127-frame send window, SEQ_SET ignored while frames are queued, and numbers wrapping at 256. Last, the acknowledgement timer of each of sessions 1 to 3 must resend its lost frame, with the margin below counted from the frame's first send.
    * - ``+test=errors``
-     - On each ingress port: bad CRC, unknown session, oversize frames (FL 1024, and FL 2047 on the host), short frames (FL 0 and 4), a PLCW one byte short, a start inside a frame, FL too short (CRC read from the data) and too long (ended by the next start), bytes outside a frame, pauses inside a frame and a start on a low nibble. Each is counted in its register and nothing comes out. Then a sequence-controlled host frame lost to its CRC leaves a gap that drops the next frames until the host resends from the number in SEQ_STATUS. Last, two valid sessions share one SCID, and the lower one takes its frames until its valid bit is cleared.
+     - On each ingress port: bad CRC, unknown session, oversize frames (FL 1024, and FL 2047 on the host), short frames (FL 0 and 4), a PLCW one byte short, a start inside a frame, FL too short (CRC read from the data) and too long (ended by the next start), bytes outside a frame, pauses inside a frame and a start on a low nibble. Each is counted in its register and nothing comes out. Then a sequence-controlled host frame lost to its CRC leaves a gap that drops the next frames until the host resends from the number in SEQ_STATUS. Then two valid sessions share one SCID, and the lower one takes its frames until its valid bit is cleared. Last, in four rounds all three ingress ports drop a 1,024-byte frame with a bad CRC together, the host frame ending 0 to 120 ns before the receive frames, and the frames that follow at once on both receive channels must reach the host output intact.
    * - ``+test=buffer``
-     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``). Then every bank but one is filled, and receive A and the host write into that bank at once, so their writes meet in its arbiter and every frame must still arrive intact. Last, short expedited frames end on transmit A while the free walk returns a flush of 1,024-byte frames, which leaves the port with three frames in flight. The 1,024-byte frame behind them is acknowledged while it is read, or is expedited, and FREE_PAGES must return to 256 after each case.
+     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``). Then every bank but one is filled, and receive A and the host write into that bank at once, so their writes meet in its arbiter and every frame must still arrive intact. Last, on each transmit channel in turn, short expedited frames end while the free walk returns a flush of the other channel's 1,024-byte frames, which leaves the port with three frames in flight. The 1,024-byte frame behind them is acknowledged while it is read, or is expedited, and FREE_PAGES must return to 256 after each case.
    * - ``+test=windows``
      - A window closing on waiting return frames, which are still delivered behind the sessions whose window is open. Forward frames held before their window opens and after it closes, and a cleared valid bit holding them. Sessions 0 and 2 on channel A and session 1 on B served in turn with both classes, while channel B's grants interleave and ``txa_ready`` toggles.
    * - ``+test=spi``
-     - The reset value of every register, read-write masks, writes to read-only and unused addresses, TIME counting microseconds, a cut access and one with extra edges, W1C and ``irq``, ``spi_miso`` at 0 outside read data. A start in every cycle of three ports saturates the three length counters at 0xFFFF, two reads show they do not clear on read, and any write clears them.
+     - The reset value of every register, read-write masks, writes to read-only and unused addresses, TIME counting microseconds, a cut access and one with extra edges, W1C and ``irq``, ``spi_miso`` at 0 outside read data. IRQ_ENABLE, FWD_QUOTA and REUSE_LIMIT are read again one core cycle after their first read, so that both phases of the core clock are sampled. A start in every cycle of three ports saturates the three length counters at 0xFFFF, two reads show they do not clear on read, and any write clears them.
    * - ``+test=softreset``
      - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once.
    * - ``+test=chipreset``
      - ``rst_n`` for 100 ns after random traffic on every port and during running soft resets, with an SPI read and frame starts in the first cycle after it ends. The reset is then swept in steps of one and two core cycles over a host frame and a receive frame crossing into the core and out. After each reset the registers read their reset values and every page is free, and at the end the chip carries traffic again.
    * - ``+test=models``
-     - One stage for each finding of the protocol models (*Protocol models*, Findings), with the two requests swept against each other cycle by cycle, and the requests that meet in the interface note. M1 raises ``txa_ready`` from 4 core cycles before to 8 after the 48th edge of a FLUSH write that releases the waiting frame. A FLUSH is also written 0 to 12 cycles after an enqueue, and during the release of 30 acknowledged frames of another session. M2 lets the acknowledgement timer go back while the PLCW that acknowledges the frame is on its way. M3 raises ``txa_ready`` 0 to 24 cycles after an acknowledgement with releases pending, and 0 to 16 cycles after a go-back past three releases. M4 resends a lost frame with 127 frames outstanding. P1 meets an enqueue with the grant of the last frame of its queue in both classes, P2 a go-back with the read that moves the send position, and P3 a go-back with the head read after a release, followed by a frame acknowledged on the wire. Last come PLCWs of two sessions on both receive ports within a core cycle or two, and a retransmit request overtaken by a PLCW that acknowledges every frame. After every stage that releases frames, FREE_PAGES must return to 256.
+     - One stage for each finding of the protocol models (*Protocol models*, Findings), with the two requests swept against each other cycle by cycle, and the requests that meet in the interface note. M1 raises ``txa_ready`` from 4 core cycles before to 8 after the 48th edge of a FLUSH write that releases the waiting frame. A FLUSH is also written 0 to 12 cycles after an enqueue, and during the release of 30 acknowledged frames of another session. M2 lets the acknowledgement timer go back while the PLCW that acknowledges the frame is on its way. M3 raises ``txa_ready`` 0 to 24 cycles after an acknowledgement with releases pending, and 0 to 16 cycles after a go-back past three releases. M4 resends a lost frame with 127 frames outstanding. P1 meets an enqueue with the grant of the last frame of its queue in both classes, P2 a go-back with the read that moves the send position, and P3 a go-back with the head read after a release, followed by a frame acknowledged on the wire. Last come PLCWs of two sessions on both receive ports within a core cycle or two, and a retransmit request overtaken by a PLCW that acknowledges every frame. Last, session 1 releases 30 acknowledged frames while session 3's PLCW for three frames arrives on the other receive port, from 150 ns before to 600 ns after session 1's, and both sessions must read empty queues. After every stage that releases frames, FREE_PAGES must return to 256.
    * - ``+test=mix +seed=N``
      - The workload's traffic with bad frames mixed in, random gaps, ``host_ret_ready`` at 75% and ``txa_ready`` or ``txb_ready`` dropped for up to 3 us at random. It prints its rate but no figure.
 
@@ -127,7 +127,7 @@ Not covered
 - Read conflicts in a bank, table arbitration and the 7-cycle grant bound, which are invisible at the pins except through the rate figure. Write conflicts are reached only by the buffer run's stage that leaves one bank free.
 - A change of a session's channel or SCID while it has frames queued.
 - The exact cycle in which a receive port's soft reset ends, which has no pin. The sweep brackets it.
-- The phase of ``txa_clk`` against its data, which is a timing matter for the constraints.
+- The skew of ``txa_clk`` and ``txb_clk`` against their data at the pins. The transmit monitors check the phase in core periods in a simulation without delays, and the pad and board delays are a matter for the constraints.
 
 Known weaknesses
 ----------------
@@ -162,7 +162,7 @@ Both figures come from ``signoff run signoff/leatherback_chip.toml --only covera
      - 90 %
    * - branches
      - 99.23 % (648 of 653)
-     - 99.23 %
+     - 99.39 % (649 of 653)
      - 90 %
    * - mutants caught, all modules
      - 26 of 30
@@ -210,30 +210,30 @@ Every survivor of the first draw was read against the interface note. Three brea
 Results
 -------
 
-The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,design,bench`` in the working tree with this bench and RTL. Every run passes, and the runs take 27 s of wall time together.
+The runs below are from ``signoff run signoff/leatherback_chip.toml --only bench`` (``build/signoff-tbc-bench``) in the working tree with this bench and RTL. Every run passes, and the runs take 33 s of CPU time together. The layout flow was running on the same machine, so CPU time is given rather than wall time.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - simulated time
-     - wall time (s)
+     - CPU time (s)
      - result
    * - ``workload``
      - 523 us
-     - 1.0
+     - 1.1
      - pass, ``FIGURE rate_pct 100``
    * - ``gobackn``
      - 836 us
-     - 1.6
+     - 1.9
      - pass
    * - ``errors``
-     - 762 us
-     - 1.0
+     - 959 us
+     - 1.6
      - pass
    * - ``buffer``
-     - 1.7 ms
-     - 3.9
+     - 2.3 ms
+     - 5.3
      - pass
    * - ``windows``
      - 595 us
@@ -241,63 +241,127 @@ The runs below are from ``signoff run signoff/leatherback_chip.toml --only lock,
      - pass
    * - ``spi``
      - 1.9 ms
-     - 4.5
+     - 4.8
      - pass
    * - ``softreset``
      - 1.4 ms
-     - 2.3
+     - 2.9
      - pass
    * - ``chipreset``
      - 2.1 ms
-     - 4.3
+     - 4.1
      - pass
    * - ``models``
-     - 3.1 ms
-     - 5.6
+     - 3.5 ms
+     - 7.9
      - pass
    * - ``mix +seed=1``
      - 429 us
-     - 0.6
+     - 1.0
      - pass
    * - ``mix +seed=2``
      - 436 us
-     - 1.1
+     - 1.0
      - pass
 
-The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines, the generated C++ shrank from 18.1 MB to 11.4 MB, and the whole check takes 79 s, of which about 50 s is the build. The coverage check takes 85 s, and the mutants check 361 s, down from 1,642 s.
+The bench check took 2,608 s when the models run was added, almost all of it compiling one generated C++ function of 152,000 lines. With the SPI master and the runs in processes of their own, the largest function has 24,500 lines and the generated C++ shrank from 18.1 MB to 11.4 MB. The whole bench check now takes 64 s, the coverage check 62 s and the mutants check 475 s with four jobs, against 1,642 s before the split.
 
-Gate-level simulation ran in the whole sign-off of run 012. On the core's synthesized and final netlists, placed in the chip bench, all eleven runs pass from three random starts and from all ones. On the chip's synthesized netlist, which keeps the core as a block so that the core is simulated from its RTL with Verilator's random initial values, every run fails from every start with two errors at 284.4 ns, a transmit frame on each channel cut after 0 bytes. The cause is not found yet. A register behind the transmit outputs that the reset does not clear would give this, and the four-state reset simulation, whose unknowns are not random values, would not show it.
+In the whole sign-off of run 012 the core's synthesized and final netlists, placed in the chip bench, passed all eleven runs from three random starts and from all ones. The chip's netlists keep the core as a block, so the core is simulated from its RTL with Verilator's random initial values. On them the runs failed from random starts with two errors at 284.4 ns, one on each transmit channel (``BENCH FAIL 284.4 ns: txa: frame cut after 0 bytes``), while starts of all ones passed.
 
-The core's own mutant draw in that run caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. The survivors are listed below and need better tests. None has been read against the interface note yet.
+The cause was in the bench. It declared ``rst_n`` low from time 0, so the first reset was not an event. The RTL's flops have ``negedge rst_n`` in their event lists, and with a reset net that never falls a flop is cleared only by one of its own clock edges while the reset is low. Flops whose clock is stopped in reset therefore kept their random start values. These were the transmit ports behind ``clk_half``, whose divider is held in reset, the SPI port's ``shift_out`` and ``edge_count``, whose access reset is low from time 0 because ``spi_cs_n`` is high, and the gated session registers of the register file. A transmit valid that started high fell when the reset ended, and the monitor took that as a frame cut after 0 bytes. Silicon resets on the level, so the failure belongs to the simulation alone. The core's own netlists passed, because the cell models that sign-off builds from Liberty are also evaluated once at time 0 and clear a flop whose reset is already low.
+
+The bench now starts ``rst_n`` high, so the first reset at 50 ns is a falling edge. The SPI port's access reset needs an edge as well, and it cannot come from ``spi_cs_n`` without an access. We chose one ``spi_sclk`` pulse with ``spi_cs_n`` high before the first reset. The interface note samples ``spi_mosi`` only while ``spi_cs_n`` is low, so a shared bus may clock the port at any time, and the pulse clears the bit counter and the read shifter. The table compares the two benches.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+
+   * - check
+     - netlist
+     - bench with ``rst_n`` low from time 0
+     - this bench
+   * - ``--only gatesim`` on the chip
+     - synthesized
+     - 11 runs fail from seeds 1 to 3, pass from all ones
+     - 11 runs pass from seeds 1 to 3 and all ones
+   * - ``--only gatesim`` on the chip
+     - final
+     - 11 runs fail from seeds 2 and 3, pass from seed 1 and all ones
+     - 11 runs pass from seeds 1 to 3 and all ones
+   * - ``--only gatesim`` on the core
+     - synthesized and final
+     - 22 runs pass from every start (run 012)
+     - 22 runs pass from every start
+
+The figures of this bench come from ``build/signoff-tbc-gatesim-chip`` (164 s with four jobs) and ``build/signoff-tbc-gatesim-core`` (369 s). The core's check passes. The chip's check still fails on one item, because its open row in the pending list now has no failure under it and must be removed. Its 88 simulations all pass.
+
+The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). The bar of 26 cannot be met by the bench on this draw. Five of the six survivors change no pin while ``test_mode`` is low, and the sixth needs a meeting of three link-table requests that no stimulus at the pins can aim at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 012
+     - now
+     - bar
+   * - mutants caught, all modules
+     - 22 of 30 (73.3 %)
+     - 24 of 30 (80.0 %)
+     - 85 %
+   * - mutants caught, control logic
+     - 17 of 20 (85 %)
+     - 20 of 20 (100 %)
+     - 70 %
+
+The new checks are these.
+
+- Each transmit monitor checks the forwarded clock against its data. A rising ``txa_clk`` or ``txb_clk`` must come at least 1.5 core periods after the last change of the channel's outputs, and an output must not change sooner than half a core period after a rising edge. Changes while the chip or the port is in reset are not judged, because the outputs then fall at once.
+- The spi run reads ``IRQ_ENABLE``, ``FWD_QUOTA`` and ``REUSE_LIMIT`` a second time, one core cycle later. Accesses that follow each other are an even number of core cycles apart, so every earlier read sampled a register in the same phase of the core clock.
+- The errors run ends with four rounds in which all three ingress ports drop a 1,024-byte frame with a bad CRC together, the host frame ending 0 to 120 ns before the receive frames. The frames that follow at once on both receive channels must reach the host output intact. The three streams take turns at the free list, so each receive stream holds a word of the next frame while another one arrives.
+- The third-read stage of the buffer run runs on transmit B as well, with the roles of sessions 0 and 1 swapped.
+- The models run ends with releases of two sessions that overlap. Session 1 acknowledges 30 frames on receive B and session 3 acknowledges three on receive A, with session 3's PLCW from 150 ns before to 600 ns after session 1's. Both sessions must then read empty queues, and FREE_PAGES must return to 256.
+
+These add 0.2 ms of simulated time to the errors run, 0.5 ms to the buffer run and 0.4 ms to the models run. Every run passes on the RTL, and the bench check took 55 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
 
    * - place
      - mutation
+     - outcome
    * - ``register_file.sv:119``
-     - bit 3 of ``reuse_limit`` inverted
+     - bit 3 of ``reuse_limit`` inverted, so the stored bit also flips in every cycle
+     - caught by the second read of the spi run: ``register 0x06 reads 0000000c, expected 00000004``
+   * - ``clock_reset.sv:129``
+     - ``half_phase`` inverted into ``txb_clk``, which then rises half a core period after the data change
+     - caught by the clock check of the transmit B monitor: ``txb_clk rose 4.17 ns after the outputs changed``
+   * - ``retransmit_tracker.sv:371`` (control)
+     - the ``debt`` test of one session inverted in the choice of the session whose releases are taken
+     - caught by the overlapping releases of the models run: session 1 is popped again after its releases, and its QUEUE_STATUS reads ``000000ff``, expected 0
+   * - ``queue_read_table.sv:174`` (control)
+     - ``release_match[5]`` stuck at 0, so a release no longer clears ``keep`` of transmit B's third read entry
+     - caught by the third-read stage on transmit B: ``FREE_PAGES reads 240 after 35.4 us, expected 256``
+   * - ``ingress_stream.sv:322`` (control)
+     - receive B's spare entry is never marked valid, so a word that arrives while the head waits is lost
+     - caught by the three-port drop of the errors run: the next frame from receive B reaches the host with a word missing
    * - ``egress_stream.sv:269``
      - ``!soft_reset`` stuck at 1 in transmit B's FIFO write
-   * - ``queue_table_port.sv:44``
-     - ``~seen`` stuck at 1 in the link table's acknowledgement
-   * - ``clock_reset.sv:129``
-     - ``half_phase`` inverted into ``txb_clk``
+     - not caught, no pin can differ with ``test_mode`` low. The core side of the FIFO is in reset in exactly the cycles of the stream's reset, and no read is issued in a reset, so a word that returns during one is dropped by the FIFO itself. With ``test_mode`` high only ``rst_n`` resets flops, and the note gives no behaviour for a soft reset there.
    * - ``queue_free_walk.sv:58``
      - ``left`` never reset
+     - not caught, equivalent: the count is loaded from the frame's descriptor before the walk frees its first page
    * - ``sram_table.sv:22``
      - the link table's ``mem_read`` stuck at 1
+     - not caught, equivalent: the macro then also drives the written word on its output during a write, but every client takes table data only in the cycle its own read returns, which a write never occupies
    * - ``leatherback_core.sv:534``
      - a bit of transmit A's done descriptor stuck at 0 in the direction test of the tracker's cut
+     - not caught, equivalent: transmit A carries only forward frames, whose direction bit is 0
    * - ``egress_stream.sv:124``
      - the host output's ``frame_cut_q`` never reset
-   * - ``retransmit_tracker.sv:371`` (control)
-     - the ``debt`` test inverted in the acknowledgement pop
-   * - ``queue_read_table.sv:174`` (control)
-     - ``release_match[5]`` stuck at 0
-   * - ``ingress_stream.sv:322`` (control)
-     - the value after a soft reset of receive B's ``spare_valid_q`` stuck at 0
+     - not caught, equivalent: the flag is loaded at every grant and read only while a frame is active, which only a grant starts
+   * - ``queue_table_port.sv:44``
+     - ``~seen`` stuck at 1 for the host input's page-link write, which is then acknowledged together with a receive stream's
+     - not caught. Both writes would go to one wrong address and break two page chains. Pages are granted one per cycle, so the two writes meet only when a third link-table request delays the first of them by exactly one cycle. A simulation that counted such cycles inside the RTL found none in the eleven runs, in 200 us of 700 to 1,024-byte frames on all six ports, or in 13 host frame starts swept one host cycle at a time against two receive frames while short frames left on every output. The interface note treats table arbitration as invisible at the pins.
 
 Own checks
 ----------

@@ -157,6 +157,31 @@ module lb_tx_monitor #(
   string   name = CHANNEL ? "txb" : "txa";
   int      epoch = 0;
 
+  // FORWARDED CLOCK PHASE
+  // Data changes with clk_half, and tx_clk rises 1.5 core periods after each change and
+  // half a period before the next. Resets drop the outputs at once, so changes in them
+  // are not judged.
+  realtime change_t = -1.0e6;
+  realtime rise_t = -1.0e6;
+
+  function automatic bit phase_judged();
+    return env != null && env.monitor_on && !env.chip_in_reset && !env.cut_ok[CHANNEL];
+  endfunction
+
+  always @(tx_data or tx_valid or tx_start) begin
+    if (phase_judged() && $realtime - rise_t < 0.5 * env.model.period_ns - 0.05)
+      env.model.err($sformatf("%s: outputs changed %0.2f ns after the rising %s_clk", name,
+                              $realtime - rise_t, name));
+    change_t = $realtime;
+  end
+
+  always @(posedge tx_clk) begin
+    if (phase_judged() && $realtime - change_t < 1.5 * env.model.period_ns - 0.05)
+      env.model.err($sformatf("%s_clk rose %0.2f ns after the outputs changed", name,
+                              $realtime - change_t));
+    rise_t = $realtime;
+  end
+
   always @(tx_ready) begin
     if (tx_ready && !ready_last)
       ready_high_since = $realtime;

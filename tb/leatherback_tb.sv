@@ -6,7 +6,7 @@ module leatherback_tb;
   // PINS
 
   logic       clk = 0;
-  logic       rst_n = 0;
+  logic       rst_n = 1;  // edge-triggered reset models need a falling edge from a random start
   logic       test_mode = 0;
   logic       scan_en = 0;
   logic       host_clk = 0;
@@ -972,7 +972,31 @@ module leatherback_tb;
       model.err("shared SCID: no frame left on channel B");
     write_reg(sess_reg(3, SESS_CFG), 0);
     write_reg(sess_reg(0, SESS_CFG), {16'h0, 1'b1, 2'b0, 1'b0, 2'b0, SCID[0]});
+
+    // Three ports drop a 1,024-byte frame at once, so their pages go back to the free
+    // list in turn, and the frames right behind on both receive channels must arrive.
+    for (int step = 0; step < 4; step++)
+      drop_three_at_once(40.0 * step - 120.0);
     check_all("errors");
+  endtask
+
+  // The host frame ends offset_ns after the receive frames, which take twice as long.
+  task automatic drop_three_at_once(realtime offset_ns);
+    realtime t_start = $realtime + 1000.0;
+    burst long_frame[3];
+    for (int port = 0; port < 3; port++) begin
+      bytes_t frame = build_frame(make_header(SCID[port], 1, 0, 0), random_bytes(1019), -1, 1);
+      long_frame[port] = (port == PORT_HOST) ? byte_burst(frame) : nibble_burst(frame);
+      long_frame[port].not_before = t_start;
+    end
+    long_frame[PORT_HOST].not_before = t_start + 1028 * 20.0 + offset_ns;
+    env.rx_q[0].push_back(long_frame[0]);
+    env.rx_q[1].push_back(long_frame[1]);
+    env.host_q.push_back(long_frame[PORT_HOST]);
+    send_rx(0, data_frame(SCID[0], 0, 0, 60));
+    send_rx(1, data_frame(SCID[1], 0, 0, 60));
+    wait_inputs(100.0);
+    wait_quiet(20.0, $sformatf("three drops, host %0.0f ns after", offset_ns));
   endtask
 
   // RUN: FULL BUFFER
@@ -1099,42 +1123,45 @@ module leatherback_tb;
     write_reg(REG_HOST_RESERVE, 48);
     write_reg(REG_FWD_QUOTA, 104);
 
-    // A third read on transmit A. Short expedited frames end while the free walk returns
-    // the long frames of a flush, so their entries wait for it, and the long frame after
-    // them is read into the third entry. It is acknowledged while it is read, or is
-    // expedited, and its pages must come back either way.
-    for (int variant = 0; variant < 4; variant++) begin
+    // A third read on each transmit channel. Short expedited frames end while the free
+    // walk returns the long frames of a flush on the other channel, so their entries wait
+    // for it, and the long frame after them is read into the third entry. It is
+    // acknowledged while it is read, or is expedited, and its pages must come back
+    // either way. Sessions 0 and 1 are on channels A and B.
+    for (int variant = 0; variant < 8; variant++) begin
+      int ch = variant / 4;
       bit qos = variant[0];
-      int delay = 16 * (variant / 2);
-      string where = $sformatf("third read, class %0d, txa_ready %0d cycles after the flush", qos,
-                               delay);
-      bit [7:0] n0 = model.ne[0];
-      bit [7:0] n1 = model.ne[1];
+      int delay = 16 * variant[1];
+      string where = $sformatf("third read on tx%s, class %0d, ready %0d cycles after the flush",
+                               ch ? "b" : "a", qos, delay);
+      bit [7:0] n_read = model.ne[ch];
+      bit [7:0] n_flush = model.ne[1 - ch];
       set_tx_ready(0, 0);
       set_tx_ready(1, 0);
       for (int i = 0; i < 3; i++)
-        send_host(data_frame(SCID[1], 0, n1 + 8'(i), 1024));
-      send_host(data_frame(SCID[0], 1, 0, 6));
-      send_host(data_frame(SCID[0], 1, 0, 6));
-      send_host(data_frame(SCID[0], qos, n0, 1024));
+        send_host(data_frame(SCID[1 - ch], 0, n_flush + 8'(i), 1024));
+      send_host(data_frame(SCID[ch], 1, 0, 6));
+      send_host(data_frame(SCID[ch], 1, 0, 6));
+      send_host(data_frame(SCID[ch], qos, n_read, 1024));
       wait_inputs(120.0);
       #(1000.0);
       fork
-        write_reg(REG_FLUSH, 1);
+        write_reg(REG_FLUSH, 1 - ch);
         begin
           #(4750.0 + delay * period_ns);
-          set_tx_ready(0, 1);
+          set_tx_ready(ch, 1);
         end
       join
       if (!qos) begin
-        while (model.send_next[0] != n0 + 8'd1)
+        while (model.send_next[ch] != n_read + 8'd1)
           #(1.0);
         #(2000.0);
-        send_plcw(0, 0, n0 + 8'd1, 0);
+        send_plcw(ch, ch, n_read + 8'd1, 0);
       end
       wait_quiet(60.0, where);
       wait_all_free(30.0, where);
     end
+    set_tx_ready(0, 1);
     set_tx_ready(1, 1);
     check_all("buffer");
   endtask
@@ -1386,6 +1413,12 @@ module leatherback_tb;
         pattern[15] = 0;
       write_reg(rw_addr[i], pattern);
       expect_reg(rw_addr[i], pattern & rw_mask[i], "read-write");
+      // Accesses follow each other in an even number of core cycles, so this read
+      // samples the register in the other phase.
+      if (rw_addr[i] < 8'h40) begin
+        #(period_ns);
+        expect_reg(rw_addr[i], pattern & rw_mask[i], "read-write, one core cycle later");
+      end
       write_reg(rw_addr[i], ~pattern & ~32'h8000);
     end
 
@@ -2294,10 +2327,41 @@ module leatherback_tb;
     check_counter(CNT_PLCW_ACCEPTED, "overtaken go-back");
   endtask
 
+  // Session 1 releases 30 acknowledged frames, and an acknowledgement of session 3 on
+  // the other receive port is taken while they leave the queue, or just before. Both
+  // sessions must end with every frame released and every page free.
+  task automatic case_release_overlap();
+    set_tx_ready(0, 1);
+    set_tx_ready(1, 1);
+    for (int step = 0; step < 6; step++) begin
+      realtime apart = 150.0 * step - 150.0;
+      string where = $sformatf("releases, PLCW of session 3 %0.0f ns after session 1's", apart);
+      bit [7:0] n1 = model.ne[1];
+      bit [7:0] n3 = model.ne[3];
+      send_numbered(3, 3, 6);
+      send_numbered(1, 30, 6);
+      if (apart < 0) begin
+        send_plcw(0, 3, n3 + 8'd3, 0);
+        #(-apart);
+        send_plcw(1, 1, n1 + 8'd30, 0);
+      end else begin
+        send_plcw(1, 1, n1 + 8'd30, 0);
+        #(apart);
+        send_plcw(0, 3, n3 + 8'd3, 0);
+      end
+      wait_rx(10.0);
+      #(2000.0);
+      check_session(1, where);
+      check_session(3, where);
+      wait_all_free(30.0, where);
+    end
+  endtask
+
   task automatic run_models();
     configure_session(0, 0, 0, WINDOW_END_OPEN, timers_of(0, 0));
     configure_session(1, 1, 0, WINDOW_END_OPEN, timers_of(0, 0));
     configure_session(2, 1, 0, WINDOW_END_OPEN, timers_of(0, 0));
+    configure_session(3, 0, 0, WINDOW_END_OPEN, timers_of(0, 0));
     model.log_enable = 1;
 
     case_flush_grant();
@@ -2312,6 +2376,7 @@ module leatherback_tb;
     case_goback_head_read();
     case_plcw_both_ports();
     case_plcw_overtaken();
+    case_release_overlap();
     wait_quiet(20.0, "models");
     check_all("models");
   endtask
@@ -2357,7 +2422,14 @@ module leatherback_tb;
       end
     join_none
 
-    #(50.0);
+    // One spi_sclk pulse with spi_cs_n high, as when the master talks to another device on
+    // the bus. The SPI port's access reset is low from time 0, so only a clock edge clears
+    // its bit counter and read shifter from a random start.
+    #(10.0);
+    spi_sclk = 1;
+    #(20.0);
+    spi_sclk = 0;
+    #(20.0);
     chip_reset(200.0);
     #(1000.0);
     if (test_name inside {RUN_NAMES}) begin

@@ -305,13 +305,13 @@ Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um
 
 Detailed routing stops after its iteration 12, the thirteenth (``DETAILED_ROUTE_END_ITERATION = 12``). In run 012 the iterations took 10 to 52 minutes, the later ones nearly all in one worker, and 958 violations were left, nearly all in the spine where the channels cross it. What is left stands in the run record and in sign-off's routing and DRC checks.
 
-The ECO stage (``flow/eco.tcl``) runs on the routed database as part of ``make core-route``. It extracts the routed wires and then, in order:
+The ECO stage runs on the routed database as part of ``make core-route``, in four sessions of its own:
 
-- repairs slew, capacitance and fanout, then setup and hold, with the extracted parasitics for every net that it does not touch;
-- locks every cell that kept its master and legalizes only the new and resized ones;
-- takes the wires off every net of a new or resized cell and routes the whole block globally again, since in a trial on the run 010 global-route database the router's incremental mode broke its own state after the repairs (GRT-0228, GRT-0703) and did not route the nets made before it started;
-- runs the detailed router for at most six iterations, then one round of antenna diodes and the router again;
-- places the fill cells and joins every new cell to the supplies.
+- ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. Extraction rewrites every wire in memory and drops the router's patches, so this session never writes a database.
+- ``flow/eco.tcl`` reads the routed database and those SPEFs and the project's SDC, takes out the delay cells that hold repair had put into the ``clk_half`` divider net, repairs slew, capacitance and fanout, then setup and hold, and legalizes only the cells that the repairs added, resized, rewired or removed, with every other cell locked. Every net of those cells loses its wires and keeps its guides. A net that the repairs made takes the guides of the old net that its buffers split. It writes ``5_4_eco_repaired.odb``.
+- ``flow/eco_route.tcl`` rewrites the wires whose last segment turns and ends in a point with an extension, which the detailed router misreads as a diagonal (DRT-1010), joins the new cells to the supplies, runs the detailed router for at most six iterations, then one round of antenna diodes and the router again, places the fill cells and writes ``5_route.odb``.
+- ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks in ``5_route_eco.txt``.
 
-It writes ``5_route.odb`` from ``5_3_fillcell.odb``, so running it again starts from the same routed database, and leaves its counts and worst slacks in ``5_route_eco.txt``. It has not yet run through: in its second trial (record 012) the detailed router, given fresh guides for every net, did not keep the wires that were left, and its first iteration ended with 830,839 violations.
+The detailed router keeps the wires of a net that keeps the guides it was routed in. A new global route of the changed nets alone gave them guides through space that the kept wires fill (7,031 overflows), so new nets take their parents' guides instead. Record 014 gives the trials.
+
 

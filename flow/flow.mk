@@ -42,16 +42,24 @@ core-cts: core-place
 	$(CORE_FLOW) cts
 	$(STAMPS) save core cts
 
-# Routing and its ECO stage run on more threads than the rest. The ECO stage
-# reads 5_3_fillcell.odb, writes 5_route.odb and leaves 5_route_eco.txt.
+# Routing and its ECO stage run on more threads than the rest. The ECO
+# stage extracts 5_3_fillcell.odb, repairs it into 5_4_eco_repaired.odb,
+# routes the changed nets into 5_route.odb and extracts that again into
+# 5_route_eco.txt, each step in a session of its own.
 ROUTE_CORES = 12
 CORE_ECO_DONE = $(CORE_RESULTS)/5_route_eco.txt
+CORE_ECO = $(CORE_FLOW) run NUM_CORES=$(ROUTE_CORES)
 
 core-route: core-cts
 	$(STAMPS) restore core
 	$(CORE_FLOW) route NUM_CORES=$(ROUTE_CORES)
-	test $(CORE_ECO_DONE) -nt $(CORE_RESULTS)/5_3_fillcell.odb || \
-	  $(CORE_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
+	test $(CORE_ECO_DONE) -nt $(CORE_RESULTS)/5_3_fillcell.odb || { \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
+	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+	  ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
+	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; }
 	$(STAMPS) save core route
 
 core-final: core-route

@@ -30,7 +30,7 @@ LEVELS = {
              ["flow/scan_stitch.tcl", "flow/resize.tcl", "flow/place.tcl"], ["PLACEMENT"]),
             ("cts", ["4_"],
              ["flow/sram_clock_park.tcl", "flow/clock_taps.tcl", "flow/post_cts.tcl"], ["CLOCK TREE"]),
-            ("route", ["5_", "route.guide"], ["flow/global_route.tcl", "flow/eco.tcl"], ["ROUTING"]),
+            ("route", ["5_", "route.guide"], ["flow/global_route.tcl", "flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_route.tcl"], ["ROUTING"]),
             ("final", ["6_"], [], ["FINAL"]),
         ],
     },

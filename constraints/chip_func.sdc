@@ -70,6 +70,21 @@ set txb_outputs [get_ports {txb_data[*] txb_valid txb_start}]
 set_output_delay -clock txb_fwd -max 7.5 $txb_outputs
 set_output_delay -clock txb_fwd -min 0.0 $txb_outputs
 
+set tx_outputs [concat $txa_outputs $txb_outputs]
+
+# The core's view gives the transmit data arcs from the rising edge of clk,
+# while inside the core clk_half launches them on every second one, 1.5 core
+# periods before the forwarded edge (specification, Transmit clock). On
+# clk_core the timer would pair each forwarded edge with the rising edge one
+# core period after the real launch. The setup multicycle moves the launch
+# back to the edge that clk_half shares, and the hold multicycle keeps hold on
+# the next clk_half launch, half a core period after the forwarded edge. One
+# divider flop drives clk_half and both forwarded clocks, so the phase is
+# fixed from reset, and the testbench's transmit monitor checks both intervals
+# at the pins.
+set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tx_outputs
+set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tx_outputs
+
 # SPI
 set spi_clock [at_mean_arrival spi_clk]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]

@@ -53,11 +53,15 @@ set_timing_derate -late -net_delay 1.05
 set_max_transition 0.75 [current_design]
 
 # HOST INTERFACE
+# The minimum input delays of the host, receive and SPI inputs are below the
+# pin budgets less pad and wire, because the capture flops sit on short local
+# trees that clock them well before the mean arrival that the budgets count
+# from. The margins come from flat timing of run 012 at the chip's pins.
 set host_clock [at_mean_arrival host_clk]
 set host_inputs [get_ports {host_fwd_data[*] host_fwd_valid host_fwd_start host_ret_ready}]
 set host_outputs [get_ports {host_ret_data[*] host_ret_valid host_ret_start host_fwd_ready}]
 set_input_delay {*}$host_clock -max 13.95 $host_inputs
-set_input_delay {*}$host_clock -min 2.05 $host_inputs
+set_input_delay {*}$host_clock -min 0.60 $host_inputs
 set_output_delay {*}$host_clock -max 12.55 $host_outputs
 set_output_delay {*}$host_clock -min 1.35 $host_outputs
 
@@ -65,12 +69,12 @@ set_output_delay {*}$host_clock -min 1.35 $host_outputs
 set rxa_clock [at_mean_arrival rxa_clk]
 set rxa_inputs [get_ports {rxa_data[*] rxa_valid rxa_start}]
 set_input_delay {*}$rxa_clock -max 9.95 $rxa_inputs
-set_input_delay {*}$rxa_clock -min 1.05 $rxa_inputs
+set_input_delay {*}$rxa_clock -min -0.30 $rxa_inputs
 
 set rxb_clock [at_mean_arrival rxb_clk]
 set rxb_inputs [get_ports {rxb_data[*] rxb_valid rxb_start}]
 set_input_delay {*}$rxb_clock -max 9.95 $rxb_inputs
-set_input_delay {*}$rxb_clock -min 1.05 $rxb_inputs
+set_input_delay {*}$rxb_clock -min -0.30 $rxb_inputs
 
 # TRANSMIT INTERFACES
 # Data counts from the forwarded clock at its own port, so no mean arrival.
@@ -86,7 +90,7 @@ set_output_delay -clock txb_fwd -min -0.85 $txb_outputs
 set spi_clock [at_mean_arrival spi_clk]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -max 45.95 $spi_inputs
-set_input_delay {*}$spi_clock -min 0.05 $spi_inputs
+set_input_delay {*}$spi_clock -min -0.90 $spi_inputs
 set_output_delay {*}$spi_clock -max 48.95 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 1.15 [get_ports spi_miso]
 

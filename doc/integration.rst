@@ -22,9 +22,13 @@ The chip reads the core through the views that the core's own flow writes into `
    * - RTL
      - stays in the chip's design list, so the chip's testbench tests the core where it stands (``dut.u_core``)
 
-Each timing view is written in a session of its own, without ``set_driving_cell`` in the constraints. With several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip. The views are written from the parasitics that the core's sign-off extracted. The LEF carries the antenna areas of the cells behind each pin, which OpenROAD's abstract leaves out.
+Each timing view is written in a session of its own. With several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip. The views are written from the parasitics that the core's sign-off extracted, and the LEF carries the antenna areas of the cells behind each pin, which OpenROAD's abstract leaves out.
 
-The views cannot carry the transmit interface. With the forwarded clocks defined on the core's output ports, ``write_timing_model`` made ``txa_clk`` a clock pin timed against itself and gave the transmit data no arcs. The views are therefore written with the forwarded clocks dropped, which times ``txa_clk`` and ``txb_clk`` from ``clk``, but the data, launched by ``clk_half`` inside the core, still have no arcs (run record 011). The transmit budget at the chip's pins is judged by flat timing.
+The views keep the ``sg13g2_buf_4`` driving cell of the core's constraints on every input. It is counted into every arc on top of the chip's own pad, while the view's checks carry no derate. On the run 012 layout the chip's SPI and receive input holds, the tightest at the boundary, came within 0.04 ns of flat timing with the buffer, and up to 0.12 ns optimistic without it.
+
+A generated clock on an output port becomes a clock pin in the view that is timed against itself. The forwarded clocks are therefore dropped before the views are written, ``txa_clk`` and ``txb_clk`` become plain outputs timed from ``clk``, and the chip defines ``txa_fwd`` and ``txb_fwd`` on its own ports.
+
+``write_timing_model`` gives an arc only from a port of the launching clock. ``clk_half`` starts at the clock gate after the divider, so on its own it leaves the transmit data, ``txa_ready`` and ``txb_ready`` without arcs, and the chip's sign-off of run 012 found the twelve transmit outputs unconstrained. The view flow now writes a second view in which ``clk`` is added to the pins of ``clk_half``, stopped at the port at once and propagated again, so the paths keep their launch through the divider and its latency while their arcs start at ``clk``. The arcs of that view are merged into the first, whose ``clk`` pin keeps the clock tree paths. Each view then carries rising-edge arcs from ``clk`` to the twelve transmit outputs and setup and hold arcs of ``txa_ready`` and ``txb_ready``. The views of run 012 were written before this change and do not have these arcs.
 
 Placement of the core
 ---------------------
@@ -42,14 +46,78 @@ Power
 Timing across the boundary
 --------------------------
 
-The chip's budgets are those of the specification at the pins. The core's budgets are the chip's with the pad and the top-level wire taken off, as the physical notes derive them. A change of output pad cell, board load or top-level wire length moves the core's budgets, and the derivation must be repeated.
+The chip's budgets are those of the specification at the pins, and each counts from the edge at the chip's own clock pin. The core's constraints count from the mean clock arrival at the core's registers instead, except for the transmit data, which count from the forwarded clock at the core's own ``txa_clk`` and ``txb_clk`` ports. The clock pads therefore do not drop out. The mean arrival comes after the chip's clock pin by the clock pad and the core's tree. On the run 012 layout it lies 0.34 ns (fast corner) to 0.81 ns (slow corner) after the core's ``spi_sclk`` pin, and up to 1.35 ns after its ``host_clk`` pin.
 
-- Clock pads drop out of the budgets, because both levels count from the mean clock arrival at the registers.
+.. list-table:: Port budgets in ``func`` (ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chip min, max
+     - core min, max
+     - core counts from
+   * - host inputs
+     - ``host_clk``
+     - 2.0, 13.0
+     - 0.60, 13.95
+     - mean arrival of ``host_clk``
+   * - host outputs (10 pF)
+     - ``host_clk``
+     - 0.0, 8.0
+     - 1.35, 12.55
+     - mean arrival of ``host_clk``
+   * - receive inputs
+     - ``rxa_clk``, ``rxb_clk``
+     - 1.0, 9.0
+     - -0.30, 9.95
+     - mean arrival of the port's clock
+   * - transmit outputs (10 pF)
+     - ``txa_fwd``, ``txb_fwd``
+     - 0.0, 7.5
+     - -0.85, 8.05
+     - forwarded clock at the core's port
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_clk``
+     - 0.0, 45.0
+     - -0.90, 45.95
+     - mean arrival of ``spi_clk``
+   * - ``spi_miso`` (5 pF)
+     - ``spi_clk``
+     - 0.0, 45.0
+     - 1.15, 48.95
+     - mean arrival of ``spi_clk``
+   * - ``scan_en``
+     - ``clk_core``
+     - 0.0, 1.0
+     - 0.0, 2.0
+     - mean arrival of ``clk_core``
+
+The maxima and the output minima are the chip's budgets with the pad and the top-level wire taken off, from the pad delays in *Physical design* (Port budgets of the core). A change of output pad cell, board load or top-level wire length moves them, and that derivation must be repeated.
+
+The input minima cannot be found that way. The capture flops of the host, receive and SPI inputs sit on short local trees beside their pads, so they are clocked well before the mean arrival that the core's budgets count from. The chip's minimum less the pad and wire was 0.9 to 1.4 ns too optimistic for hold, and in run 012 the chip's sign-off found ``spi_mosi`` 0.08 ns short of hold at the fast corner. Each input minimum is now lowered by the core's own hold slack less the flat hold slack at the chip's pins, both at the slow corner of the run 012 layout, and rounded down to 0.05 ns. The host inputs went from 2.05 to 0.60 ns, the receive inputs from 1.05 to -0.30 ns and ``spi_mosi`` and ``spi_cs_n`` from 0.05 to -0.90 ns. A change of the core's clock tree near these ports moves the minima, and they must then be taken again from flat timing.
+
+The transmit data reach the chip through the view's arcs from the rising edge of ``clk``, so the chip times them from ``clk_core`` against ``txa_fwd`` and ``txb_fwd``. Inside the core ``clk_half`` launches them on every second rising edge, 1.5 core periods before the forwarded edge (*Leatherback-RFS specification*, Transmit clock). On ``clk_core`` alone the timer would pair each forwarded edge with the rising edge 4.17 ns before it, one core period after the real launch.
+
+- A setup multicycle of 2, counted on the launching clock, moves the launch back to the edge that ``clk_half`` shares.
+- A hold multicycle of 1 keeps hold on the next ``clk_half`` launch, half a core period after the forwarded edge.
+
+Both rest on the phase of the forwarded clocks against ``clk_half``. One divider flop in ``clock_reset`` drives ``clk_half``, and the forwarded clocks retime it on the falling edge of ``clk``, so the phase is fixed from reset. The testbench's transmit monitors check it at the pins, with every rising ``txa_clk`` or ``txb_clk`` at least 1.5 core periods after a change of the channel's outputs (*Verification*).
+
 - ``clk_half`` exists inside the core only. At the chip it is optional.
 - ``txa_fwd`` and ``txb_fwd`` are generated on the chip's ports ``txa_clk`` and ``txb_clk`` from ``clk``, through the core's clock-to-output arc and the pad.
 - Flat timing reads both final netlists and both sets of parasitics, because the chip's own run times the core by its Liberty only.
+
+The following are open.
+
+- The same comparison with flat timing calls for tighter output budgets in the core, a maximum of 14.35 ns on the host outputs and 50.00 ns on ``spi_miso``, and a minimum of -2.25 ns on the transmit outputs. They are not applied yet.
+- The core's ``shift`` budgets are still 2.05 to 20.95 ns on inputs and 1.15 to 24.55 ns on outputs, from the mean arrival of ``scan_clk``. They follow the earlier tester allowance of 2 to 20 ns and have not been derived again from the tester timing of the specification.
+- Neither level has been signed off with the new input minima, the chip's transmit multicycle or the new views.
 
 Test
 ----
 
 Scan chains stay inside the core. Chain i enters on ``host_fwd_data[i]`` and leaves on ``host_ret_data[i]``, through the functional pads, so the chip adds no test pins. ``test_mode`` and ``scan_en`` come straight from their pads. In ``func`` the chip's constraints hold ``scan_en`` at 0, as the board does, because the core's view times it into every scan and clock-gate enable.
+
+In ``shift`` the chip puts ``scan_clk`` on ``clk`` and also on ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk``, because the view times those domains from their own clock pins through the functional side of the test muxes. The tester need not drive these pins, since the muxes ignore them in test mode. The tester's timing at the other pins is given in the specification (*Leatherback-RFS specification*, Modes).
+
+Note that in test mode ``clk`` reaches the muxes 4.4 to 5.0 ns after the core's ``clk`` pin at the slow corner, and 2.0 to 2.3 ns at the fast corner. The view cannot show this, so the chip's own timing clocks the host, receive and SPI domains early by that much in ``shift``, and only flat timing gives their true figures.

@@ -250,7 +250,7 @@ Clocks
      - 50.0
      - all scan flops
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. ``clk_core``, ``clk_half`` and the forwarded clocks form one synchronous group. ``rxa_clk``, ``rxb_clk``, ``host_clk`` and ``spi_clk`` are each asynchronous to all others. The core's transmit ports are timed against ``clk_half`` at the core's boundary and against ``txa_fwd`` or ``txb_fwd`` at the chip's pins.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. ``clk_core``, ``clk_half`` and the forwarded clocks form one synchronous group. ``rxa_clk``, ``rxb_clk``, ``host_clk`` and ``spi_clk`` are each asynchronous to all others. The transmit data are timed against ``txa_fwd`` or ``txb_fwd`` at both levels, at the core's ports and at the chip's pins.
 
 - The ``clk_core`` tree starts in ``clock_reset`` beside the ``clk`` pad on the south edge. The SRAM clock pins are tapped early (see below).
 - ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk`` each pass a test clock mux placed beside the clock pad. The receive and host capture flops sit beside their pads on short local trees, because the 1.0 ns and 2.0 ns input hold windows must hold against the clock pad and tree at the fast corner.
@@ -440,6 +440,35 @@ In test mode each domain's clock mux selects ``clk``, and every reset that a reg
 
 The shift mode's constraints set ``test_mode`` to 1 and leave ``scan_en`` free. Shift paths and capture paths are then both timed on ``scan_clk`` at both corners, including the capture paths between functional clock domains, which all run on ``clk`` in test mode.
 
+The tester drives ``scan_clk`` on ``clk`` and changes each input once a cycle. Its budgets at the pins count from the rising edge of ``scan_clk`` at ``clk``.
+
+.. list-table:: Tester timing in ``shift`` (ns)
+   :header-rows: 1
+
+   * - pins
+     - tester
+     - budget at the pins
+   * - ``host_fwd_data[7:0]``, ``host_fwd_valid``, ``host_fwd_start``, ``host_ret_ready``, receive data, valid and start, ``txa_ready``, ``txb_ready``, ``spi_mosi``, ``spi_cs_n``
+     - change on the falling edge, 2 ns either way
+     - input delay 23.0 to 27.0
+   * - ``scan_en``
+     - changes a quarter period after the rising edge, 2 ns either way
+     - input delay 10.5 to 14.5
+   * - host outputs, transmit data, valid and start, ``spi_miso``, ``irq``
+     - strobed 20 ns before the next rising edge
+     - output delay 0.0 to 20.0
+   * - ``txa_clk``, ``txb_clk``
+     - strobed 20 ns before the next falling edge
+     - output delay 0.0 to 20.0 from the falling edge
+   * - ``rst_n``
+     - changes with ``scan_clk`` stopped
+     - 50.0 to every flop, no hold check
+   * - ``host_clk``, ``rxa_clk``, ``rxb_clk``, ``spi_sclk``
+     - need not be driven
+     - none
+
+The 2 ns either way covers the tester's edge placement and the board. Inputs change on the falling edge because the scan flops' clock arrives up to 6.8 ns after the ``clk`` pin at the slow corner, and an input that changed soon after the rising edge would break hold. With the earlier allowance of any time from 2 to 20 ns after the rising edge, flat timing of the run 012 layout found hold misses of up to 4.2 ns at the slow corner. ``scan_en`` also reaches the scan flops that clock on the falling edge (the forwarded clocks and their reset synchronizer), so it changes midway between the two edges. The forwarded clocks themselves change on the falling edge, so they are strobed against the next falling edge.
+
 Resets
 ------
 
@@ -545,7 +574,7 @@ The floorplan follows the data flow, with each port next to its pads and the ban
 - The two table SRAMs, the queue manager, scheduler, retransmit tracker, register file, SPI port and ``clock_reset`` sit along the south edge.
 - The core's pins sit on the edge that faces their pads. Signals are routed on Metal1 to Metal5.
 
-The pad ring order, the placement as built and the power grid are given in the physical design note, which also derives the core's own port budgets from the chip's budgets less the pads and the top-level wire.
+The pad ring order, the placement as built, the power grid and the pad delays are given in the physical design note. The core's own port budgets, and the point that each level counts them from, are given in the integration note (*Chip integration*, Timing across the boundary).
 
 Power
 -----

@@ -16,20 +16,24 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
+
+# CONSTRAINTS
+# The SDC's sg13g2_buf_4 stays on every input. It is counted into every arc on
+# top of the chip's pad, but the views' checks carry no derate. In run 012 the
+# chip's SPI and receive input holds, the tightest, came within 0.04 ns of flat
+# timing with the buffer and up to 0.12 ns optimistic without it.
 source constraints/core_func.sdc
 
 # FORWARDED CLOCKS
 # A generated clock on an output port becomes, in the view, a clock pin that
-# times itself, and the transmit outputs that count from it lose their arcs.
-# The view instead times txa_clk and txb_clk from clk and the transmit data
-# from clk_half as plain outputs, and the chip defines the forwarded clocks on
-# its own ports.
+# times itself. The view times txa_clk and txb_clk from clk as plain outputs,
+# and the chip defines the forwarded clocks on its own ports.
 delete_generated_clock [get_clocks {txa_fwd txb_fwd}]
-set_output_delay -clock clk_core 0.0 [get_ports {txa_clk txb_clk}]
-set_output_delay -clock clk_half 0.0 [get_ports {txa_data[*] txa_valid txa_start txb_data[*] txb_valid txb_start}]
 
 # PARASITICS
 # Without a SPEF (a view of an unrouted core) the placement estimate stands in.
+# Nothing is timed between here and the views, since a net's reduced model
+# keeps the loads that it was first timed with.
 if {$spef ne ""} {
   read_spef $spef
   report_parasitic_annotation
@@ -38,8 +42,38 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
-# The chip's pads drive the core's inputs. The driving cell of the block's
-# own SDC would be counted into every arc of the view, so it is taken off.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name leatherback_core_$corner $out_dir/leatherback_core_$corner.lib
+set view $out_dir/leatherback_core_$corner.lib
+write_timing_model -library_name leatherback_core_$corner $view
+
+# TRANSMIT DATA
+# write_timing_model gives an arc only from a port of the launching clock.
+# clk_half starts at the clock gate after the divider, so on its own it leaves
+# the transmit data, txa_ready and txb_ready without arcs. A second view is
+# written with clk added to clk_half's pins and the clock stopped there at
+# once, so the paths keep their launch through the divider and their arcs
+# start at clk. clk_half must be propagated again, or the view loses the
+# divider's part of its latency.
+set half_gates [get_pins *u_clocks.u_half_gate.u_cell/CLK]
+delete_generated_clock [get_clocks clk_half]
+create_generated_clock -name clk_half -source [get_ports clk] -divide_by 2 \
+  -add -master_clock clk_core [concat [get_ports clk] $half_gates]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_half] [get_ports clk]
+set_propagated_clock [get_clocks clk_half]
+write_timing_model -library_name leatherback_core_$corner $view.half
+
+# With two clocks on clk the second view has no clock tree paths for it, so
+# its clk pin is taken from the first view.
+set file [open $view]
+set plain [read $file]
+close $file
+set file [open $view.half]
+set half [read $file]
+close $file
+set clock_pin {\n    pin\("clk"\) \{\n.*?\n    \}\n}
+if {![regexp $clock_pin $plain tree] || ![regsub $clock_pin $half [string map {\\ \\\\ & \\&} $tree] merged]} {
+  error "no clk pin in the views of $corner"
+}
+set file [open $view w]
+puts -nonewline $file $merged
+close $file
+file delete $view.half

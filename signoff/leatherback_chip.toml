@@ -30,18 +30,32 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 
-# Shift mode: the tester drives and samples every pin within 20 ns.
+# Shift mode: the tester changes each input on the falling edge of scan_clk,
+# 2 ns either way, and scan_en a quarter period after the rising edge, which
+# keeps it clear of both edges. It strobes each output 20 ns before the next
+# edge of the kind that launches it, the falling edge for txa_clk and txb_clk.
+# The clock pins carry scan_clk in shift mode.
 [[timing.port]]
-name = ["host_fwd_data*", "host_fwd_valid", "host_fwd_start", "host_ret_ready", "host_clk",
-        "rxa_clk", "rxa_data*", "rxa_valid", "rxa_start", "rxb_clk", "rxb_data*", "rxb_valid", "rxb_start",
-        "txa_ready", "txb_ready", "spi_sclk", "spi_cs_n", "spi_mosi", "scan_en"]
+name = ["host_fwd_data*", "host_fwd_valid", "host_fwd_start", "host_ret_ready",
+        "rxa_data*", "rxa_valid", "rxa_start", "rxb_data*", "rxb_valid", "rxb_start",
+        "txa_ready", "txb_ready", "spi_cs_n", "spi_mosi"]
 modes = ["shift"]
-input_ns = [2.0, 20.0]
+input_ns = [23.0, 27.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [10.5, 14.5]
 
 [[timing.port]]
 name = ["host_ret_data*", "host_ret_valid", "host_ret_start", "host_fwd_ready",
-        "txa_clk", "txa_data*", "txa_valid", "txa_start", "txb_clk", "txb_data*", "txb_valid", "txb_start",
+        "txa_data*", "txa_valid", "txa_start", "txb_data*", "txb_valid", "txb_start",
         "spi_miso", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["txa_clk", "txb_clk"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
@@ -65,6 +79,13 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.rst_n"]
 reason = "the core releases rst_n through its own reset synchronizers, which the core's crossings check holds to the reset scheme"
+
+[[crossing]]
+scheme = "other"
+from = ["txa_ready", "txb_ready"]
+to = ["u_core.txa_ready", "u_core.txb_ready"]
+modes = ["func"]
+reason = "the radio's ready inputs end in two-flop synchronizers on clk_half inside the core, which the core's crossings check holds to the synchroniser scheme"
 
 # CORNERS
 # The pads' views join each corner of the kit.

@@ -30,7 +30,7 @@ load_ff = 100
 [[timing.port]]
 name = ["host_fwd_data*", "host_fwd_valid", "host_fwd_start", "host_ret_ready"]
 modes = ["func"]
-input_ns = [2.05, 13.95]
+input_ns = [0.60, 13.95]
 
 [[timing.port]]
 name = ["host_ret_data*", "host_ret_valid", "host_ret_start", "host_fwd_ready"]
@@ -40,7 +40,7 @@ output_ns = [1.35, 12.55]
 [[timing.port]]
 name = ["rxa_data*", "rxa_valid", "rxa_start", "rxb_data*", "rxb_valid", "rxb_start"]
 modes = ["func"]
-input_ns = [1.05, 9.95]
+input_ns = [-0.30, 9.95]
 
 [[timing.port]]
 name = ["txa_data*", "txa_valid", "txa_start", "txb_data*", "txb_valid", "txb_start"]
@@ -51,7 +51,7 @@ against = "pin"
 [[timing.port]]
 name = ["spi_mosi", "spi_cs_n"]
 modes = ["func"]
-input_ns = [0.05, 45.95]
+input_ns = [-0.90, 45.95]
 
 [[timing.port]]
 name = "spi_miso"

@@ -197,7 +197,7 @@ The worst setup misses are on ``clk_core``. Most start at ``u_ingress_host.plcw_
 Port budgets of the core
 ------------------------
 
-The core's budgets are the chip's less the pad and the top-level wire. We take the pad delays from the kit's slow and fast Liberty, with the 5% derate that sign-off applies, and allow 0.10 ns for up to 300 um of top-level wire at the slow corner and none at the fast corner. Like the chip's, the budgets count from the mean clock arrival at the registers, so the clock pads drop out.
+The core's budgets are the chip's less the pad and the top-level wire. We take the pad delays from the kit's slow and fast Liberty, with the 5% derate that sign-off applies, and allow 0.10 ns for up to 300 um of top-level wire at the slow corner and none at the fast corner. The core's budgets count from the mean clock arrival at its registers, while the chip's count from its clock pins, so the clock pad and the core's own tree do not drop out. For the maxima this is pessimistic. For the minima of the host, receive and SPI inputs it was not, because their capture flops sit on short local trees well ahead of the mean, and flat timing of run 012 at the chip's pins showed the first derivation 0.9 to 1.4 ns too optimistic (``spi_mosi`` missed hold at the chip). Those minima now come from that comparison, the core's slack less the flat slack at the pins at the slow corner, rounded down to 0.05 ns. The integration note gives the comparison.
 
 .. list-table:: Pad delays (ns)
    :header-rows: 1
@@ -231,7 +231,7 @@ Maxima are rounded up and minima down to 0.05 ns.
    * - host inputs
      - ``host_clk``
      - 2.0, 13.0
-     - 2.05, 13.95
+     - 0.60, 13.95
    * - host outputs (10 pF)
      - ``host_clk``
      - 0.0, 8.0
@@ -239,7 +239,7 @@ Maxima are rounded up and minima down to 0.05 ns.
    * - receive inputs
      - ``rxa_clk``, ``rxb_clk``
      - 1.0, 9.0
-     - 1.05, 9.95
+     - -0.30, 9.95
    * - transmit outputs (10 pF)
      - ``txa_fwd``, ``txb_fwd``
      - 0.0, 7.5
@@ -247,7 +247,7 @@ Maxima are rounded up and minima down to 0.05 ns.
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_clk``
      - 0.0, 45.0
-     - 0.05, 45.95
+     - -0.90, 45.95
    * - ``spi_miso`` (5 pF)
      - ``spi_clk``
      - 0.0, 45.0
@@ -258,14 +258,14 @@ Maxima are rounded up and minima down to 0.05 ns.
      - 0.0, 2.0
    * - inputs (shift)
      - ``scan_clk``
-     - 2.0, 20.0
+     - 23.0, 27.0
      - 2.05, 20.95
    * - outputs (shift)
      - ``scan_clk``
      - 0.0, 20.0
      - 1.15, 24.55
 
-The host output path keeps 20 - 12.55 = 7.45 ns inside the core. ``rst_n``, ``txa_ready`` and ``txb_ready`` are asynchronous and end in synchronizers, and ``irq`` is a level. Each is bounded by ``set_max_delay`` of one core period without a hold check. The shift mode budgets are our own allowance for the tester, since the specification gives none.
+The host output path keeps 20 - 12.55 = 7.45 ns inside the core. ``rst_n``, ``txa_ready`` and ``txb_ready`` are asynchronous and end in synchronizers, and ``irq`` is a level. Each is bounded by ``set_max_delay`` of one core period without a hold check. The chip's shift mode budgets follow the tester timing of the specification. The core's shift budgets still date from an earlier allowance of 2 to 20 ns and are to be derived again from it.
 
 Inside the core, every crossing between unrelated clocks ends in a two-flop synchronizer or on a FIFO word that one qualifies. Each is bounded by the faster clock's period, which keeps the bits of a Gray pointer within one cycle of each other, and has no hold check.
 

@@ -1,0 +1,85 @@
+ECO stage on the routed core
+============================
+
+The ECO stage was run on the routed database of run 012 (``5_3_fillcell.odb``, 958 router violations, setup -5.54 ns at sign-off) until its repairs and its detailed route both worked. Five things had to change on the way, each found on a trial.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it did
+     - what it gave
+   * - incremental global route
+     - ``global_route -start_incremental`` on the loaded database, then the repairs
+     - stopped on the first removed buffer: ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.``
+   * - kept guides
+     - the wires of 186 nets taken off, every guide kept, one detailed-routing iteration
+     - 1,372 violations after it (958 before), in 2 minutes 19 seconds on eight threads; the router keeps every wire whose net keeps its guides
+   * - guides from a global route of the changed nets
+     - the global router laid the 5,789 changed nets around the kept wires
+     - 7,031 overflows (``Routed nets: 5789``), and the detailed router stopped on ``DRT-1010``
+   * - guides of the nets that the buffers split
+     - each new net takes its parent's guides, the changed old nets keep theirs
+     - about 200,000 violations at 30% of the first iteration, on two different repairs
+   * - extraction in its own session
+     - the repaired database written from a session that never extracted
+     - 61,988 violations after the first iteration, which is this run
+
+Two causes lay under the trials.
+
+- The detailed router misreads a path that turns and then ends in a point with an extension, and joins the two segments into one diagonal (``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(432.24, 703.21) end=(432.96, 701.4), layer Metal2 on net net2120``). The wire itself is orthogonal. The router writes such ends at its own off-grid access to the SRAM pins and the ports, 2,255 nets in all. ``flow/eco_route.tcl`` now writes the last segment of each such wire as a short branch from the turn. On the repaired database a comparison of every segment before and after, with layer and extension, found no difference on the 1,506 wires that it rewrote at first. Wires that also carry patches cannot be read back in Tcl, so those (269) are laid again inside their guides.
+- Extraction rewrites every wire in memory. The routed database's wires held 1,060,603 paths and 98,414 patch rectangles. After ``extract_parasitics`` the same nets held 53,682 paths, 62,408 junctions and no rectangles, and every database that the repair session wrote carried them. The router's missing patches gave the 200,000 violations. Extraction now runs in a session of its own (``flow/eco_extract.tcl``) that writes SPEFs and no database, once before the repairs and once on the result.
+
+Sign-off extracts the slow corner with its capacitance scaled by 1.12 and the fast corner by 0.88 (its SPEFs differ from the flow's extraction only in ``*C_UNIT``). The flow's own extraction, unscaled, read setup at -4.56 ns where sign-off read -5.54 ns, so the ECO stage now reads scaled copies, one for each corner. With them, its first report is -5.66 ns, the value of sign-off's own parasitics with the kit's Liberty.
+
+Repairs
+-------
+
+The repairs ran with the project's SDC, in which the minimum input delays of the host, receive and SPI inputs had just been lowered by 0.95 to 1.45 ns, because flat timing at the chip's pins had shown the old budgets too optimistic (``spi_mosi`` missed hold by 0.08 ns at the chip in run 012). The hold delay cell that hold repair had once put into the ``clk_half`` divider net came out first (``hold14942``, 0.77 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ECO stage's own timing, slow and fast corners)
+     - before
+     - after the repairs
+   * - setup WNS
+     - -5.66 ns
+     - -3.77 ns (new nets on wire-load estimates)
+   * - setup TNS
+     - -1,400.8 ns
+     - -186.8 ns
+   * - setup endpoints failing
+     - 1,238
+     - 134
+   * - hold WNS (new input budgets)
+     - -2.48 ns
+     - +0.05 ns (1,016 delay cells)
+   * - slew and capacitance
+     - 802 slew, 57 capacitance violations
+     - 559 cells resized, 202 buffers
+
+In all 4,019 cells were added, resized or rewired and one removed, 7,784 nets lost their wires, and 1,509 new nets took their parents' guides. The worst setup path is still the one of run 012, ``u_egress_b.rd_bank[0]`` through the read data return to ``u_egress_host.rd_bytes_q[0]``, and rebuffering fails on its drivers (``RSZ-0075``, more than 1,000 times). It is a request-to-grant loop across the die: a stream's read request reaches the bank arbiters in the channels, and the grant returns to all three egress streams in the same cycle. Sizing cannot close it.
+
+Detailed route
+--------------
+
+The first iteration took 14.8 minutes on twelve threads and ended with 61,988 violations, mostly shorts on Metal2 (15,578) and Metal3 (14,628)::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0      0      0      5      0     13      0     15      0
+   Metal Spacing        2      0   4182      0    324      0   1720      0    157
+   Recheck              8      0   3719      0   5554      0   2624      0    381
+   Short                0     10  15578    460  14628    623   7353    389   4243
+
+That is more than the first iteration of the whole block's route (45,491), because the changed nets lie where the routing was already fullest, in and around the spine crossings, among wires that the router keeps in place at first.
+
+What is left
+------------
+
+- The iterations after the first are in the table below as far as they ran in this pass.
+- The ECO stage's database has not been through sign-off, and nothing in the README rests on it.
+- The cross-die request-to-grant loop of the bank arbiters needs an RTL change (a registered grant, or the request held where the arbiter is), and the spine crossings need the floorplan change of record 012. Both call for a new run from synthesis.

@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip, run 012](runs/012_chip_routed.png)
 
-The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012); the chip's DRC and LVS had not reported when the pass closed. The core's detailed routing was stopped after 13 iterations with 958 violations, its timing was not repaired after global routing, and the ECO stage that should repair it on the routed database has not yet run through, so the core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
+The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012); the chip's DRC and LVS had not reported when that pass closed. The core's detailed routing was stopped after 13 iterations with 958 violations and its timing was not repaired after global routing, so the routed core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. The ECO stage now repairs it on the routed database (setup to -3.8 ns and hold met on its own timing, record 014), but its detailed route of the changed nets had not converged when this pass closed, and the worst path needs an RTL change. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
 
 ## RTL freeze
 
@@ -24,14 +24,14 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 | die | larger of 52% and the pad ring | 2,987.2 x 2,410 um (ring minimum 2,800 x 2,160) | 010 |
 | cells | about 31,000 | 41,236 logic cells at 4 sessions | 001 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 012 |
-| throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass on RTL and on the core's netlists | 012 |
-| coverage | 90% of lines and branches | 99.73% of lines, 99.23% of branches | CI |
-| mutants | 85% of 30, 70% of 20 in control | chip's draw 90% and 90% (CI); core's draw 73.3% and 85% | 012 |
+| throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass on RTL and, from random starts, on both levels' netlists | 014 |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches | 014 |
+| mutants | 85% of 30, 70% of 20 in control | chip's draw 90% and 90%; core's draw 80% (24 of 30, five survivors change no pin) and 100% | 014 |
 | host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.73 ns, hold margin 0.68 ns (board sheet) | 012 |
 | host outputs | 8.0 ns into 10 pF | smallest margin 3.62 ns | 012 |
 | receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.13 ns (hold, `rxa_start`) | 012 |
 | transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.81 ns (`txa_start`, slow) | 012 |
-| SPI | 45% each way | `spi_mosi` hold -0.10 ns (fast), -0.06 ns (slow) | 012 |
+| SPI | 45% each way | `spi_mosi` hold -0.08 ns (fast), -0.03 ns (slow) at the chip's sign-off; -0.10 ns in the board sheet | 014, 012 |
 | scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, all shift through on the final netlist (`make scan-shift`) | 012 |
 | reset | no control output unknown after reset | passes (`make reset-x`) | 012 |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 012 |
@@ -42,12 +42,13 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 ## Open items
 
 - Routing of the core: 958 violations were left after 13 iterations of detailed routing (4 hours 50 minutes), nearly all in the spine where the two channels cross it (record 012). The floorplan is the cause, and the next one holds the spine's cells back from both crossings.
-- Timing and slew of the core: global routing shows long detoured wires that placement did not, and no repair has followed it on the routed database. Repair at global routing itself raised the overflow from 42 to 3,071 (record 013). The ECO stage on the routed database (`flow/eco.tcl`) is written. Its first trial repaired without loading the extracted parasitics and its detailed route stopped on the router's own off-grid pin jogs (DRT-1010). With both mended, the second trial repaired setup from -4.46 to -3.00 ns and hold from -0.65 to -0.31 ns on the flow's extraction, but its detailed route, with fresh guides for every net, ended its first iteration with 830,839 violations and was stopped (record 012). The stage needs guides for the changed nets alone.
+- Timing and slew of the core: the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) now repairs the routed database and routes only the nets that it changes (record 014). On the run 012 database it takes setup from -5.66 to -3.77 ns and hold to +0.05 ns on its own timing, but the detailed route of its 7,784 changed nets starts from 61,988 violations in the crowded spine, and had not converged when this pass closed. Its database has not been through sign-off.
+- The worst path is a request-to-grant loop across the die: a stream's read request reaches the bank arbiters in the channels and the grant returns to the three egress streams at the die's edges in the same cycle (`u_egress_b.rd_bank[0]` to `u_egress_host.rd_bytes_q[0]`). Sizing and buffering cannot close it, and the grant must be registered before the streams use it. The same form holds for the ingress streams' writes.
 - Port skew and `clk_half`: the early divider flop counts as a port register 1.86 ns from the mean, and the tree builder's clone of the `clk_half` gate still splits that clock. A divider, gate and test mux beside each transmit port is the RTL change that this calls for.
-- Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off now shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
-- Chip: every gate-level bench run on the chip's synthesized netlist stops with two errors at 284.4 ns (transmit frames cut after 0 bytes), from every start, while the RTL bench and the core's gate-level runs pass; the cause is not found. `spi_mosi` misses hold by up to 0.10 ns at the chip's pins, and in `shift` the forwarded clock outputs miss the tester's 20 ns (falling-edge launch) and `scan_en` misses hold by 1.02 ns.
-- The core's timing view still has no arcs for the transmit data, so the chip's own sign-off leaves them unconstrained; flat timing and the board sheet time them (3.8 ns of margin).
-- The core's own mutant draw catches 22 of 30 (73.3%); its eight survivors need better tests (verification note).
+- Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
+- Port budgets: flat timing at the chip's pins showed the core's minimum input delays 0.9 to 1.4 ns too optimistic, because the capture flops sit on short local trees well ahead of the mean arrival that the core's budgets count from. The minima are lowered (integration notes), but the routed core predates them, so `spi_mosi` still misses hold at the chip by 0.08 ns (run 014). The core's output budgets and shift budgets are to be derived again the same way.
+- The chip's DRC with the deck's extra rules and its LVS have not reported inside a pass (over two hours in run 012), and were left out of run 014.
+- The core's own mutant draw catches 24 of 30 (80%, against 85%). Five of the six survivors change no pin under the interface note, so the draw cannot pass 25 of 30 (verification note).
 - The clock-path slew script of the requirements applies where the SDC limits clock-path slew. Our SDC limits every transition to 0.75 ns with no separate clock-path limit, so the script is not written, and sign-off's `clocks` check holds clock pins to its own 150 ps limit (430 pins over at the typical corner, run 012).
 
 ## Use

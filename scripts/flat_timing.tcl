@@ -3,7 +3,11 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set draft [expr {[info exists ::env(FLAT_DRAFT)] && $::env(FLAT_DRAFT) eq "1"}]
 set reference [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : "mean"}]
-set run [expr {[info exists ::env(FLAT_RUN)] ? $::env(FLAT_RUN) : "unnamed"}]
+# The run name is kept as a string, since expr reads 012 as an octal 10.
+set run unnamed
+if {[info exists ::env(FLAT_RUN)]} {
+  set run $::env(FLAT_RUN)
+}
 set out $::env(FLAT_OUT)
 
 proc fail {message} {

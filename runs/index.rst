@@ -147,3 +147,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 
      - :doc:`013_repair_at_global_route`
 
+   * - ECO stage on the run 012 database
+     - 12
+     - ECO detailed route, fourth iteration (9,080 violations after it)
+     - -3.77 (ECO stage's own, before routing)
+     - -186.8
+     - +0.05 (ECO stage's own, before routing)
+     - 
+     - 
+     - 
+     - :doc:`014_eco_on_routed_core`

@@ -61,7 +61,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks (hours; `make -k signoff` reports every failure) |
 | `make bench` | the chip testbench under sign-off |
 | `make model` | both Murphi models (about 2.5 minutes, outside CI) |
-| `make core-place`, `core-cts`, `core-route`, `core-final` | the core's flow up to each stage; `core-route` ends with the ECO stage (`flow/eco.tcl`) |
+| `make core-place`, `core-cts`, `core-route`, `core-final` | the core's flow up to each stage; `core-route` ends with the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make chip-seal` | the chip's layout with seal ring and fill |
 | `make scan-shift`, `reset-x`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `board-sheet`, `pad-list` | the project's own checks, each also run by `make signoff` |
 

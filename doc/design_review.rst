@@ -109,5 +109,10 @@ Bench runs are named by their plusarg name.
      - minor
      - The physical notes give the sizes of the placed database.
      - ``scripts/check_floorplan.tcl``
+   * - R20
+     - Each stream's next bank request depended on that cycle's grant, and the arbiters sit in the channels in the middle of the die while the streams sit at its edges. On the routed core of run 012 the path from transmit B's read request through the bank arbiters to the host stream's next request missed setup by 5.5 ns, and repair on the routed database could not rebuffer it.
+     - serious
+     - The bank grants are registered beside the arbiters, and a granted request is masked in the cycle after its grant. A stream then moves at most one word every two cycles (1,920 Mb/s, 4.8 times the fastest port). Worked through concrete cases: three streams on one bank, soft resets on either side of the grant, and back-to-back frames, where a grant taken while the previous frame's last read still waited gave its first word 8 cycles after the grant. A stream now takes a grant only once its last read is granted.
+     - bench runs; a probe of grant to first word on all runs (record 014); core sign-off timing of the next layout
 
 Every bench run named here passes on the current RTL (run record 005), and both models pass with the rules that their counterexamples added (models note). The checks of R8, R9, R10 and R14 come with the clock trees and sign-off timing, and have not been run yet.

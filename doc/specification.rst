@@ -116,7 +116,7 @@ Page ``p`` lives in bank ``p[2:0]`` at word address ``{p[7:3], word[3:0]}``. Por
 
 - **Allocation.** The free list keeps a 32-bit map per bank. It prefers the bank with the most free pages that no ingress stream is writing. When every bank with a free page is being written, it takes the one with the most free pages and the bank arbiter settles the collisions. A stream does not wait while a page is free.
 - **Reserve.** The host stream takes a page only while more than ``HOST_RESERVE`` pages are free. The receive streams may take all pages, because the radio has no ready signal.
-- **Arbitration.** Each bank has one round robin for its write port and one for its read port. In one cycle up to three streams write and three read, at most one of each per bank, and a collision costs the loser one cycle.
+- **Arbitration.** Each bank has one round robin for its write port and one for its read port. The arbiters decide in the cycle in which a stream's registered request reaches them, and the grant reaches the stream from a register one cycle later. In one cycle up to three streams write and three read, at most one of each per bank. A granted request is still up in the cycle after its grant, so it is masked from arbitration in that cycle, and the stream places its next request only when it sees the grant. One stream therefore moves at most one word every two cycles, and a collision costs the loser one cycle.
 - **Registered reads.** Each bank's ``B_DOUT`` is registered in a flop beside the macro with no logic between. The table SRAMs are read the same way.
 - **Tables.** Descriptors are indexed by the frame's first page, which is also the queue's head pointer. A grant can therefore start its first bank read before the descriptor arrives. Each table has one access arbiter that serves egress reads first.
 
@@ -132,7 +132,7 @@ A page goes back to the free list only from its last owner. An ingress stream fr
 Throughput
 ----------
 
-The buffer moves one 32-bit word in and one out per core cycle, which is 3,840 Mb/s each way. The ports need far less, even with all pins at full rate.
+The buffer moves one 32-bit word in and one out per core cycle over its streams together, which is 3,840 Mb/s each way. One stream moves at most one word every two cycles (1,920 Mb/s), still 4.8 times the fastest port. The ports need far less, even with all pins at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ A grant reaches the egress crossing FIFO with its first data word in at most 7 c
      - ``rd_req`` with the first page's bank and word 0 address, granted by the bank's read arbiter
    * - c2
      - bank input
-     - ``B_ADDR`` and ``B_REN`` stand at the macro, and the early SRAM clock edge near the end of the cycle starts the read
+     - ``B_ADDR`` and ``B_REN`` stand at the macro, and the early SRAM clock edge near the end of the cycle starts the read. ``rd_grant`` reaches the stream from its register.
    * - c3
      - none (SRAM read)
      - the macro's array access and clock-to-output
@@ -202,12 +202,12 @@ A grant reaches the egress crossing FIFO with its first data word in at most 7 c
      - the word is registered beside the macro
    * - c5
      - return
-     - ``rd_valid`` and the word reach the stream, 4 cycles after ``rd_grant``
+     - ``rd_valid`` and the word reach the stream, 3 cycles after ``rd_grant``
    * - c6
      - FIFO write
      - ``fifo_write`` with the first word
 
-The testbench measures the bound as ``fifo_write`` of a frame's first word no later than 6 cycles after its ``grant_valid``. Each lost bank arbitration in c1 adds one cycle. The descriptor read is requested in c1 as well and, when its table is free, returns in c4, well before the stream needs the frame length.
+The bound is ``fifo_write`` of a frame's first word no later than 6 cycles after its ``grant_valid``. The testbench does not measure it yet, because it sees only the pins. A probe on the RTL counted it in all eleven bench runs in run 014: 6 cycles where the crossing FIFO had room and the first read won its bank, and one more for each lost arbitration. Each lost bank arbitration in c1 adds one cycle. A stream takes a new grant only after the previous frame's last read has been granted, so the first read of a grant goes out at once. The descriptor read is requested in c1 as well and, when its table is free, returns in c4, well before the stream needs the frame length.
 
 The bound is what keeps frames back to back at the pins. A transmit port drains one word in 16 core cycles and the host output one in 9.6. The next frame's first word therefore arrives in time, pointer synchronization included, as long as the stream takes its next grant while two words of the previous frame are still waiting in the FIFO.
 
@@ -523,7 +523,7 @@ The clock edges are needed because the latch in ``sg13g2_slgcp_1`` has no reset.
 
    * - item
      - core cycles
-   * - bank reads granted before the reset (4 cycles to ``rd_valid``, 1 more to the FIFO)
+   * - bank reads granted before the reset (4 cycles from the arbiter's decision to ``rd_valid``, 1 more to the FIFO)
      - 6
    * - descriptor and link reads (3 cycles after the acknowledgement)
      - 4

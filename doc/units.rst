@@ -7,7 +7,7 @@ Conventions
 -----------
 
 - Every unit in the core domain is clocked by ``clk`` and reset by ``rst_n`` (asynchronous assert, synchronous release). A value written at the end of cycle t is seen in cycle t+1.
-- A request (``*_req``) is held, with its fields stable, until its acknowledgement or grant (``*_ack``, ``*_grant``) is high in the same cycle. That cycle is the transfer. Grants are decided in the cycle of the request, from registered requests, with no logic between the grant and the requester's next-state logic beyond a few gates.
+- A request (``*_req``) is held, with its fields stable, until its acknowledgement or grant (``*_ack``, ``*_grant``) is high in the same cycle. That cycle is the transfer. Grants are decided in the cycle of the request, from registered requests, with no logic between the grant and the requester's next-state logic beyond a few gates. The buffer manager's bank grants are the exception (below): they are registered, and the transfer is the cycle before the grant.
 - Event outputs (``ev_*``) are high for one cycle per event.
 - Stream index 0 is channel A (receive A in, transmit A out), 1 is channel B, 2 is the host (host input in, host output out). Queue index is {class, session} with class 1 expedited.
 - ``NUM_SESSIONS`` comes from ``lb_pkg`` and is never passed as a parameter.
@@ -29,7 +29,7 @@ The buffer manager owns the eight bank wrappers, the free list and the per-bank 
 
 - Allocation: ``alloc_req`` / ``alloc_grant`` with ``alloc_page``. One page is granted per cycle, in round robin between streams.
 - Free: ``free_req`` / ``free_grant`` with ``free_page``, one per cycle, from the three ingress streams and the queue manager's free walk.
-- Bank write and read: one request per stream, ``wr_req`` / ``wr_grant`` and ``rd_req`` / ``rd_grant``. Read data returns with ``rd_valid`` exactly four cycles after the grant.
+- Bank write and read: one request per stream, ``wr_req`` / ``wr_grant`` and ``rd_req`` / ``rd_grant``. The bank arbiters decide in the cycle of the request, and ``wr_grant`` and ``rd_grant`` are registered, so they reach the stream one cycle later while its request is still held. The manager masks the request in that cycle. Read data returns with ``rd_valid`` exactly three cycles after ``rd_grant``.
 
 Queue manager
 -------------

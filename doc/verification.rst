@@ -166,7 +166,7 @@ Both figures come from ``signoff run signoff/leatherback_chip.toml --only covera
      - 90 %
    * - mutants caught, all modules
      - 26 of 30
-     - 27 of 30 (90 %)
+     - 27 of 30 (90 %), 28 of 30 (93.3 %) with the registered bank grants
      - 85 %
    * - mutants caught, control logic
      - 16 of 20
@@ -193,7 +193,7 @@ Every survivor of the first draw was read against the interface note. Three brea
      - caught by the timer stage of the gobackn run for sessions 1 to 3
    * - ``buffer_round_robin.sv:33``
      - the start value of ``upper_first`` in bank 5's write arbiter
-     - equivalent: ``upper_first`` is used only when a request lies above the last winner, and then the loop overwrites the start value
+     - equivalent with grants that go straight to the streams: ``upper_first`` is used only when a request lies above the last winner, and then the loop overwrites the start value. Caught since the bank grants are registered (run 014), where a stray grant shows as a registered grant on a new request
    * - ``spi_port.sv:71``
      - ``address`` also loaded at the 15th edge, with a wrong value
      - equivalent under the SPI rules: the 16th edge loads the right value, and the core samples ``address`` only a few core cycles after the request toggle of the 16th or 48th edge, which no 15th edge can follow within 200 ns of ``spi_cs_n`` high

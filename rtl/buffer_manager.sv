@@ -31,14 +31,14 @@ module buffer_manager
   input  logic [NUM_STREAMS-1:0][BANK_W-1:0] wr_bank,
   input  logic [NUM_STREAMS-1:0][BANK_ADDR_W-1:0] wr_addr,
   input  logic [NUM_STREAMS-1:0][31:0] wr_data,
-  output logic [NUM_STREAMS-1:0] wr_grant,
+  output logic [NUM_STREAMS-1:0] wr_grant,    // registered, a cycle after the arbiter's decision
 
   // BANK READ, EGRESS STREAMS
   input  logic [NUM_STREAMS-1:0] rd_req,
   input  logic [NUM_STREAMS-1:0][BANK_W-1:0] rd_bank,
   input  logic [NUM_STREAMS-1:0][BANK_ADDR_W-1:0] rd_addr,
-  output logic [NUM_STREAMS-1:0] rd_grant,
-  output logic [NUM_STREAMS-1:0] rd_valid,    // four cycles after rd_grant
+  output logic [NUM_STREAMS-1:0] rd_grant,    // registered, a cycle after the arbiter's decision
+  output logic [NUM_STREAMS-1:0] rd_valid,    // three cycles after rd_grant
   output logic [NUM_STREAMS-1:0][31:0] rd_data
 );
 
@@ -46,6 +46,8 @@ module buffer_manager
   logic [NUM_BANKS-1:0][NUM_STREAMS-1:0] bank_wr_grant;
   logic [NUM_BANKS-1:0][NUM_STREAMS-1:0] bank_rd_request;
   logic [NUM_BANKS-1:0][NUM_STREAMS-1:0] bank_rd_grant;
+  logic [NUM_STREAMS-1:0] wr_grant_now;
+  logic [NUM_STREAMS-1:0] rd_grant_now;
   logic [NUM_BANKS-1:0][NUM_STREAMS-1:0] bank_owner;
   logic [NUM_STREAMS-1:0][NUM_BANKS-1:0] stream_owner;
   logic [NUM_BANKS-1:0][31:0] bank_data;
@@ -70,20 +72,36 @@ module buffer_manager
   );
 
   // REQUEST DECODE
+  // A stream sees its grant a cycle after the decision, with the granted
+  // request still up. The request is masked in that cycle to avoid a second grant.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_decode
     for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
-      assign bank_wr_request[b][s] = wr_req[s] && (wr_bank[s] == BANK_W'(b));
-      assign bank_rd_request[b][s] = rd_req[s] && (rd_bank[s] == BANK_W'(b));
+      assign bank_wr_request[b][s] = wr_req[s] && !wr_grant[s] && (wr_bank[s] == BANK_W'(b));
+      assign bank_rd_request[b][s] = rd_req[s] && !rd_grant[s] && (rd_bank[s] == BANK_W'(b));
       assign stream_owner[s][b] = bank_owner[b][s];
     end
   end
 
   always_comb begin
-    wr_grant = '0;
-    rd_grant = '0;
+    wr_grant_now = '0;
+    rd_grant_now = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      wr_grant = wr_grant | bank_wr_grant[b];
-      rd_grant = rd_grant | bank_rd_grant[b];
+      wr_grant_now = wr_grant_now | bank_wr_grant[b];
+      rd_grant_now = rd_grant_now | bank_rd_grant[b];
+    end
+  end
+
+  // GRANT REGISTERS
+  // The grants are registered beside the arbiters. The streams sit at the die's
+  // edges and the arbiters in its middle, and an unregistered grant would make
+  // the request-to-grant loop cross the die twice in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_grant <= '0;
+      rd_grant <= '0;
+    end else begin
+      wr_grant <= wr_grant_now;
+      rd_grant <= rd_grant_now;
     end
   end
 

@@ -53,7 +53,7 @@ module egress_stream
   localparam int OFFSET_W = $clog2(WORDS_PER_PAGE);
   localparam int WORD_W = $clog2(MAX_FRAME_BYTES / 4);
   localparam int INDEX_W = $clog2(MAX_FRAME_BYTES / (4 * WORDS_PER_PAGE));
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 3;            // rd_grant to rd_valid
 
   // FRAME BEING READ
   logic frame_active_q;
@@ -315,7 +315,9 @@ module egress_stream
 
   // GRANT ACCEPTANCE
   // A grant decided on take_ready in one cycle arrives in the next, so
-  // take_ready drops while a grant is present to avoid a second one.
-  assign take_ready = !frame_active_q && !(ret_valid_q && ret_cut_q) && port_ready && !soft_reset && !grant_valid;
+  // take_ready drops while a grant is present to avoid a second one. It also
+  // waits for the previous frame's last read to be granted, so that a grant's
+  // first read can go out at once and the grant-to-first-word bound holds.
+  assign take_ready = !frame_active_q && !rd_req && !(ret_valid_q && ret_cut_q) && port_ready && !soft_reset && !grant_valid;
 
 endmodule

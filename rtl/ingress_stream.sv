@@ -174,7 +174,7 @@ module ingress_stream
 
   // PAGE NEEDS
   // A page is taken ahead of its first word once the header length says the
-  // frame reaches it, so that a long frame moves one word per cycle.
+  // frame reaches it, so that a long frame never stalls at a page boundary.
   assign need_now = head_data && !discard_q && !frame_full && (page_index == pages_q);
   assign need_ahead = (word_count_q != '0) && !discard_q && (pages_q == page_index + 1'b1) && (pages_q < header_pages_q);
   assign room = RETURN_LINK || host_room;
@@ -311,8 +311,8 @@ module ingress_stream
   end
 
   // INPUT BUFFER
-  // The FIFO is popped on registered state only. The spare entry keeps one
-  // word per cycle moving when the head stalls for a cycle.
+  // The FIFO is popped on registered state only. The spare entry keeps the
+  // FIFO moving when the head stalls for a cycle.
   assign fifo_pop = fifo_valid && (soft_reset || !spare_valid_q);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -77,9 +77,62 @@ The first iteration took 14.8 minutes on twelve threads and ended with 61,988 vi
 
 That is more than the first iteration of the whole block's route (45,491), because the changed nets lie where the routing was already fullest, in and around the spine crossings, among wires that the router keeps in place at first.
 
+The later iterations went as follows, with twelve threads, and the run was stopped in its seventh iteration to leave the machine to the checks of the RTL change below. The stage's database was not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed (min)
+   * - 0
+     - 61,988
+     - 14.8
+   * - 1
+     - 16,611
+     - 8.4
+   * - 2
+     - 15,239
+     - 9.5
+   * - 3
+     - 9,080
+     - 22.4
+   * - 4
+     - 8,328
+     - 20.7
+   * - 5
+     - 7,981
+     - 14.8
+
+After iteration 5 the shorts lay on Metal4 (3,575), Metal2 (2,051) and Metal3 (770), nearly all where the spine meets the channels. The route converges at about the rate of the whole block's route, from a larger start, so the ECO stage alone cannot bring this floorplan to a clean database in a pass.
+
+Registered bank grants
+----------------------
+
+The request-to-grant loop is broken in the RTL (design review R20). The bank grants are registered beside the arbiters, and a granted request is masked in the cycle after its grant, so a stream sees its grant one cycle later and places its next request then. A stream takes a new frame's grant only once its last read has been granted, which keeps the first read of a grant immediate. A unit testbench of the buffer manager with three egress streams had shown a frame's first word 8 cycles after its grant without that condition, when the previous frame's last read lost two arbitrations; with it, that case takes 6 cycles, and the testbench's other cases 6 to 8, the longer ones where the first reads of two or three streams meet on one bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - chip bench, all eleven runs
+     - pass, ``rate_pct`` 100
+   * - chip coverage
+     - 99.73% of lines, 99.39% of branches
+   * - chip mutant draw
+     - 28 of 30 (93.3%, was 27) and 18 of 20 in control (90%)
+   * - core bench and mutant draw
+     - bench passes; 24 of 30 (80%, as before, same survivors) and 20 of 20 in control
+   * - synthesis of the core
+     - 51,756 cells (51,856 before), no latch
+   * - grant to first word, probe on all eleven runs
+     - no error in grant, repeated grant or returned data; every first word 6 cycles after its grant where the FIFO had room, except one frame of the buffer run at 7 whose first read lost an arbitration
+
+The layout of run 012 predates this change, so none of its sign-off figures describe it. The next run starts from synthesis.
+
 What is left
 ------------
 
-- The iterations after the first are in the table below as far as they ran in this pass.
 - The ECO stage's database has not been through sign-off, and nothing in the README rests on it.
-- The cross-die request-to-grant loop of the bank arbiters needs an RTL change (a registered grant, or the request held where the arbiter is), and the spine crossings need the floorplan change of record 012. Both call for a new run from synthesis.
+- The spine crossings need the floorplan change of record 012, and the registered grants a new run from synthesis. The table SRAMs' access arbiters in the south band answer the three streams in the same way as the bank arbiters did, and sign-off of the next layout will show whether they need the same change.

@@ -4,11 +4,11 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip, run 012](runs/012_chip_routed.png)
 
-The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012); the chip's DRC and LVS had not reported when that pass closed. The core's detailed routing was stopped after 13 iterations with 958 violations and its timing was not repaired after global routing, so the routed core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. The ECO stage now repairs it on the routed database (setup to -3.8 ns and hold met on its own timing, record 014), but its detailed route of the changed nets had not converged when this pass closed, and the worst path needs an RTL change. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
+The design is **not signed off**. The first full pass has built both levels to GDS and run the whole sign-off at each level (run 012); the chip's DRC and LVS had not reported when that pass closed. The core's detailed routing was stopped after 13 iterations with 958 violations and its timing was not repaired after global routing, so the routed core misses setup by 5.5 ns, hold by 1.5 ns and its slew limit on 3,724 pins. The ECO stage now repairs it on the routed database (setup to -3.8 ns and hold met on its own timing, record 014), but its detailed route of the changed nets had not converged when this pass closed. The worst path called for an RTL change, registered bank grants, which is made and checked by simulation, so the layout of run 012 no longer matches the RTL. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the table below gives the main ones.
 
 ## RTL freeze
 
-The RTL is frozen as of this pass. From now on an RTL change needs a reason from a report, a review or a failing test. The outline that the freeze fixes comes from the synthesis of the frozen RTL (run 010): 52.0% starting utilization of standard cells and macros over the core partition's core area gives a core partition of 2,287.2 x 1,710 um, and the pad ring's minimum is 2,800 x 2,160 um, so utilization sets the die at 2,987.2 x 2,410 um.
+The RTL is frozen as of this pass. From now on an RTL change needs a reason from a report, a review or a failing test. Since the freeze the bank grants have been registered, for the core sign-off's setup report of run 012 (design review R20). The outline that the freeze fixes comes from the synthesis of the frozen RTL (run 010): 52.0% starting utilization of standard cells and macros over the core partition's core area gives a core partition of 2,287.2 x 1,710 um, and the pad ring's minimum is 2,800 x 2,160 um, so utilization sets the die at 2,987.2 x 2,410 um.
 
 ## Targets
 
@@ -43,7 +43,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 
 - Routing of the core: 958 violations were left after 13 iterations of detailed routing (4 hours 50 minutes), nearly all in the spine where the two channels cross it (record 012). The floorplan is the cause, and the next one holds the spine's cells back from both crossings.
 - Timing and slew of the core: the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) now repairs the routed database and routes only the nets that it changes (record 014). On the run 012 database it takes setup from -5.66 to -3.77 ns and hold to +0.05 ns on its own timing, but the detailed route of its 7,784 changed nets starts from 61,988 violations in the crowded spine, and had not converged when this pass closed. Its database has not been through sign-off.
-- The worst path is a request-to-grant loop across the die: a stream's read request reaches the bank arbiters in the channels and the grant returns to the three egress streams at the die's edges in the same cycle (`u_egress_b.rd_bank[0]` to `u_egress_host.rd_bytes_q[0]`). Sizing and buffering cannot close it, and the grant must be registered before the streams use it. The same form holds for the ingress streams' writes.
+- The worst path of run 012 is a request-to-grant loop across the die: a stream's read request reached the bank arbiters in the channels and the grant returned to the three egress streams at the die's edges in the same cycle (`u_egress_b.rd_bank[0]` to `u_egress_host.rd_bytes_q[0]`). The bank grants are now registered (design review R20, record 014), with the bench and coverage passing and the mutant draws at least as before, but no layout has this RTL yet. The next run starts from synthesis with it and with a new floorplan for the spine crossings.
 - Port skew and `clk_half`: the early divider flop counts as a port register 1.86 ns from the mean, and the tree builder's clone of the `clk_half` gate still splits that clock. A divider, gate and test mux beside each transmit port is the RTL change that this calls for.
 - Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
 - Port budgets: flat timing at the chip's pins showed the core's minimum input delays 0.9 to 1.4 ns too optimistic, because the capture flops sit on short local trees well ahead of the mean arrival that the core's budgets count from. The minima are lowered (integration notes), but the routed core predates them, so `spi_mosi` still misses hold at the chip by 0.08 ns (run 014). The core's output budgets and shift budgets are to be derived again the same way.

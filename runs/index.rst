@@ -157,3 +157,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 
      - 
      - :doc:`014_eco_on_routed_core`
+   * - registered bank grants, through global routing
+     - 6
+     - global route
+     - -2.72 (global-route estimate)
+     - -412.4
+     - -0.76 (estimate); -1.777 after the clock tree's repair
+     - 89
+     - 
+     - 
+     - :doc:`015_registered_grants_to_global_route`

@@ -43,7 +43,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 
 - Routing of the core: 958 violations were left after 13 iterations of detailed routing (4 hours 50 minutes), nearly all in the spine where the two channels cross it (record 012). The floorplan is the cause, and the next one holds the spine's cells back from both crossings.
 - Timing and slew of the core: the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) now repairs the routed database and routes only the nets that it changes (record 014). On the run 012 database it takes setup from -5.66 to -3.77 ns and hold to +0.05 ns on its own timing, but the detailed route of its 7,784 changed nets starts from 61,988 violations in the crowded spine, and had not converged when this pass closed. Its database has not been through sign-off.
-- The worst path of run 012 is a request-to-grant loop across the die: a stream's read request reached the bank arbiters in the channels and the grant returned to the three egress streams at the die's edges in the same cycle (`u_egress_b.rd_bank[0]` to `u_egress_host.rd_bytes_q[0]`). The bank grants are now registered (design review R20, record 014), with the bench and coverage passing and the mutant draws at least as before, but no layout has this RTL yet. The next run starts from synthesis with it and with a new floorplan for the spine crossings.
+- The worst path of run 012 is a request-to-grant loop across the die: a stream's read request reached the bank arbiters in the channels and the grant returned to the three egress streams at the die's edges in the same cycle (`u_egress_b.rd_bank[0]` to `u_egress_host.rd_bytes_q[0]`). The bank grants are now registered (design review R20, record 014), with the bench and coverage passing and the mutant draws at least as before, Run 015 took this RTL through global routing only (89 overflows, setup -2.72 ns on the router's estimate, on nets that only the ECO stage repairs). The next run starts from synthesis with it and with a new floorplan for the spine crossings.
 - Port skew and `clk_half`: the early divider flop counts as a port register 1.86 ns from the mean, and the tree builder's clone of the `clk_half` gate still splits that clock. A divider, gate and test mux beside each transmit port is the RTL change that this calls for.
 - Design review R18: the banks' read data registers are not placed beside the `DOUT` pins, which sign-off shows as 75 pins over their capacitance limit (up to 315 fF on `B_DOUT`).
 - Port budgets: flat timing at the chip's pins showed the core's minimum input delays 0.9 to 1.4 ns too optimistic, because the capture flops sit on short local trees well ahead of the mean arrival that the core's budgets count from. The minima are lowered (integration notes), but the routed core predates them, so `spi_mosi` still misses hold at the chip by 0.08 ns (run 014). The core's output budgets and shift budgets are to be derived again the same way.

@@ -1,7 +1,7 @@
 ECO stage on the routed core
 ============================
 
-The ECO stage was run on the routed database of run 012 (``5_3_fillcell.odb``, 958 router violations, setup -5.54 ns at sign-off) until its repairs and its detailed route both worked. Five things had to change on the way, each found on a trial.
+The ECO stage was run on the routed database of run 012 (``5_3_fillcell.odb``, 958 router violations, setup -5.54 ns at sign-off) until its repairs and its detailed route both worked. Each change on the way was found on a trial.
 
 Trials
 ------
@@ -30,7 +30,7 @@ Trials
 
 Two causes lay under the trials.
 
-- The detailed router misreads a path that turns and then ends in a point with an extension, and joins the two segments into one diagonal (``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(432.24, 703.21) end=(432.96, 701.4), layer Metal2 on net net2120``). The wire itself is orthogonal. The router writes such ends at its own off-grid access to the SRAM pins and the ports, 2,255 nets in all. ``flow/eco_route.tcl`` now writes the last segment of each such wire as a short branch from the turn. On the repaired database a comparison of every segment before and after, with layer and extension, found no difference on the 1,506 wires that it rewrote at first. Wires that also carry patches cannot be read back in Tcl, so those (269) are laid again inside their guides.
+- The detailed router misreads a path that turns and then ends in a point with an extension, and joins the two segments into one diagonal (``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(432.24, 703.21) end=(432.96, 701.4), layer Metal2 on net net2120``). The wire itself is orthogonal. The router writes such ends at its own off-grid access to the SRAM pins and the ports, 2,255 nets in all. ``flow/eco_route.tcl`` now writes the last segment of each such wire as a short branch from the turn. On the database of an earlier trial a comparison of every segment before and after, with layer and extension, found no difference on the 1,506 wires that it rewrote. On the repaired database of this run it rewrote 763 wires. Another 269 also carry patches, which cannot be read back in Tcl, so they are laid again inside their guides.
 - Extraction rewrites every wire in memory. The routed database's wires held 1,060,603 paths and 98,414 patch rectangles. After ``extract_parasitics`` the same nets held 53,682 paths, 62,408 junctions and no rectangles, and every database that the repair session wrote carried them. The router's missing patches gave the 200,000 violations. Extraction now runs in a session of its own (``flow/eco_extract.tcl``) that writes SPEFs and no database, once before the repairs and once on the result.
 
 Sign-off extracts the slow corner with its capacitance scaled by 1.12 and the fast corner by 0.88 (its SPEFs differ from the flow's extraction only in ``*C_UNIT``). The flow's own extraction, unscaled, read setup at -4.56 ns where sign-off read -5.54 ns, so the ECO stage now reads scaled copies, one for each corner. With them, its first report is -5.66 ns, the value of sign-off's own parasitics with the kit's Liberty.

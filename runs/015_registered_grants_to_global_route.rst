@@ -42,3 +42,8 @@ The eight worst setup endpoints at global routing all lie in the host ingress st
    2.561   10.625 ^ fanout7602/X (sg13g2_buf_1)
 
 Repair of slew and setup on the routed database (the ECO stage) is what mends such nets. The clock tree's hold repair stopped short on the scan inputs of the ``clk_half`` domain (``RSZ-0064``). Both, the spine crossings and the SRAM clock taps (``FLW-0745``: the tap of ``u_buffer.g_bank[7]`` came out 0.78 ns ahead of the flops, outside 0.9 to 1.5 ns) are the next run's work. Detailed routing was not started.
+
+The router's overflow (red) lies where it lay in run 010: across the ends of the spine between the middle bank rows, where it opens into the two channels, and at the inner ends of the lower channel.
+
+.. image:: 015_congestion.png
+   :width: 600

@@ -151,12 +151,12 @@ Both modes limit every transition to 0.75 ns with ``set_max_transition`` on the 
 
 The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 binds on clocks too) and buffers every 100 um, with ``test_mode`` held at 1. With it at 0 the tree builder saw no arrival from ``clk`` at the registers behind the test clock muxes, padded each mux's test input with 24 to 32 delay buffers, and left the interface domains 4.7 to 5.3 ns late in shift mode. The constraints are read again after the tree, so that the port budgets count from the registers' mean clock arrival.
 
-Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um (the tree builder moves buffers out of the SRAMs as if the whole array were one blockage, which left nets of up to 1,450 um and 840 ps at their clock pins), with the small buffers and delay cells barred, and puts a buffer beside any test clock mux or clock gate whose loads see more than 0.18 ns. It also takes out every chain of four or more single-fanout rebuffers (``flow/buffer_chains.tcl``), since placement repair with ideal clocks can string dozens of them on one path (47 in run 017, 1.13 ns with the tree).
+Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um (the tree builder moves buffers out of the SRAMs as if the whole array were one blockage, which left nets of up to 1,450 um and 840 ps at their clock pins), with the small buffers and delay cells barred, and puts a buffer beside any test clock mux or clock gate whose loads see more than 0.18 ns. It also takes out every chain of four or more single-fanout rebuffers (``flow/buffer_chains.tcl``), since placement repair with ideal clocks can string dozens of them on one path (47 in run 017, 1.13 ns with the tree). After the taps, ``repair_design`` runs once more, because the cloned ``clk_half`` gate joins the test enable net of the original gate 1.9 mm away, and in run 017 that net reached sign-off with 3.17 ns of slew.
 
 Two kinds of sink are tapped off the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each through a buffer of its own beside the sink:
 
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
-- ``clk_half`` passes the divider flop, its clock gate and the test mux before its own tree, and started about 4.3 ns after ``clk_core`` at the slow corner. The tree builder also gave the divider's output a tree of its own, rooted near the core's middle, so that the clock reached the gate beside the divider by way of the middle. The script removes those buffers and clocks the divider early enough that the two clocks' mean arrivals agree. The early divider gives its data loads hold misses, and in run 010 the repair after the tree mended them with 0.78 ns of delay cells on the divider's own net, which lies in ``clk_half``'s latency. That net is now ``dont_touch``, so the delay goes after the divider's data buffer.
+- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival, but by 1.0 ns at most at this step, because it is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. From this step to the extracted layout the latencies of run 017 grew by a factor of 1.18, and the shift-mode mean lay 0.3 ns after the ``clk_core`` mean, so 1.0 ns here comes to about 1.5 ns at sign-off. Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
 
 Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 
@@ -171,6 +171,7 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid.
 - The second stage of every synchronizer follows its first stage, so a first stage drives only its own second stage and no chain ends on one.
 - Two neighbours in a chain form a path that is timed in functional mode. Only paths within one clock, between ``clk_core`` and ``clk_half``, and between ``clk_core`` and an interface clock have a timing relation or a crossing bound. A run of flops on any other clock is therefore entered and left from a ``clk_core`` flop, which is taken from further along the stripe.
 - Falling-edge flops (the forwarded clocks and their reset synchronizer) stand where their location puts them. A falling-edge flop that follows a rising-edge flop adds no shift cycle.
+- Where the chain changes clock between two rising-edge flops, a lockup latch (``sg13g2_dllrq_1``, reset tied off) is placed beside that flop. It is open while the launching flop's clock is low, so the next flop takes the bit half a shift period later and adds no shift cycle. In test mode each domain reaches ``clk`` through its own mux and tree, and in run 017 the chain steps from ``clk_core`` into the host and receive domains missed shift hold by up to 2.6 ns at the slow corner. In functional mode the latch drives only scan inputs, which ``scan_en`` at 0 deselects.
 
 The order is written to ``scan_chains.txt`` in the flow's results, one flop a line with its chain, position, clock edge and instance name, for the shift simulation.
 
@@ -317,6 +318,10 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. Placement and global routing keep the same reserves, 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 (``flow/route_layers.tcl``), since Metal2 carries most pin access. The clock tree's non-default rules stay on its nets. After routing, the global router's step repairs slew, capacitance, setup and hold on its own parasitics and adds antenna diodes (five rounds at most), and detailed routing runs to its own end. The floorplan is judged at this step: a run that overflows is not taken on to detailed routing.
+
+The repair at global routing works on the global router's parasitics, which read low against extraction. In run 017 it mended 366 slew misses, and sign-off on the extracted layout found 1,476 pins over the 0.75 ns limit, nine in ten of them under 1.17 ns. ``flow/grt_margins.tcl`` therefore has it repair slew and capacitance to 80% of their limits. Its setup repair also strung 58 single-fanout buffers from ``u_clocks.port_enable[2]`` toward ``u_ingress_host`` (-2.46 ns at sign-off), so ``flow/grt_chains.tcl`` takes every such chain out again after it, buffers the nets for their length (400 um at most between buffers) and repairs setup once more.
+
+Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed beside it after placement (``flow/place.tcl``), and the core's abstract gives its diffusion area on the pin. At the chip the wires from the pads reach the core's pins on Metal3 and Metal4 over up to 730 um, and without the diode the antenna rule counted them against the gate area inside the core alone (the receive B data inputs at a cumulative ratio of 513 against 200 in the chip around run 017).
 
 The placer's timing mode is off. With it on, global placement aborted in the timer's required-time search (an assertion in ``RequiredCmp::requiredsSave``, run fpA of record 016), so timing is repaired after placement instead.
 

@@ -1,10 +1,7 @@
-# CLOCK TAPS
-# Two kinds of sink are clocked ahead of the clk_core flops, from a buffer fed
-# by the tree net whose arrival fits:
-# - the ten SRAMs, 1.2 ns ahead of the mean flop arrival at the slow corner
-#   (the specification allows 0.9 to 1.5 ns);
-# - the clk_half divider, so that clk_half, which passes the divider, its
-#   clock gate and the test mux, reaches its flops when clk_core does.
+# SRAM CLOCK TAPS
+# The ten SRAMs are clocked 1.2 ns ahead of the mean clk_core flop arrival at
+# the slow corner (the specification allows 0.9 to 1.5 ns), each from a buffer
+# of its own fed by the tree net whose arrival fits.
 set block [ord::get_db_block]
 set sram_offset 1.2
 set sram_offset_low 0.9
@@ -89,6 +86,67 @@ proc tap {block pins target name} {
 
 estimate_parasitics -placement
 report_wns
+
+# CLOCK GATES
+# The tree builder balances the branches behind clock gates coarsely. In the
+# trial tree c1 the 1,272 flops behind clk_core's gates took their clock
+# 0.84 ns after the 4,888 free-running ones, which made hold misses on paths
+# into gated flops and cost setup on paths out of them. A gate whose flops are
+# more than 0.15 ns late is fed from the tree net that brings them to the free
+# flops' mean.
+proc gated_flops {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+      lappend found {*}[gated_flops [[$inst findITerm X] getNet]]
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  return $found
+}
+
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set clocks [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_full_name $clock}]
+  if {$clocks ne "clk_core"} continue
+  set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+  if {![llength $flops]} continue
+  lappend gates [list $inst $flops]
+  foreach pin $flops {
+    dict set gated [get_full_name $pin] 1
+  }
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+  if {[string match *u_macro/* [get_full_name $pin]] || [dict exists $gated [get_full_name $pin]]} continue
+  set value [arrival $pin]
+  if {$value eq "" || $value eq "INF"} continue
+  set sum [expr {$sum + $value}]
+  incr count
+}
+set free_mean [expr {$sum / $count}]
+
+set index 0
+foreach entry $gates {
+  lassign $entry inst flops
+  set late [expr {[tcl::mathop::+ {*}[lmap pin $flops {arrival $pin}]] / [llength $flops] - $free_mean}]
+  if {$late <= 0.15} continue
+  set clock_pin [$inst findITerm CLK]
+  set target [expr {[arrival [get_pins "[$inst getName]/CLK"]] - $late}]
+  tap $block [list $clock_pin] $target gate_clk_tap_$index
+  incr index
+}
+utl::info FLW 739 [format "Free-running flops' mean arrival %.3f ns, %d of %d clock gates moved earlier." \
+  $free_mean $index [llength $gates]]
+
 set core_mean [mean_arrival clk_core]
 utl::info FLW 741 [format "Mean clk_core arrival at the flops %.3f ns." $core_mean]
 
@@ -106,62 +164,35 @@ foreach sram [dict keys $sram_pins] {
 odb::dbNet_destroy $parked
 
 # CLK_HALF DIVIDER
-# The tree builder gives the divider's output trees of its own, rooted near
-# the core's middle, so clk_half left the divider by way of the middle to reach
-# the gate beside it. Those buffers are removed. The gate then takes the
-# divider's output directly, and one buffer drives its data loads. The tree
-# builder may also clone the gate for sinks far apart, and every copy is a
-# clock load too.
+# clk_half passes the divider, the tree that the tree builder gives its output
+# (one clone of the clock gate beside each transmit port), the gate, the test
+# mux and its own trees, and reached its flops 3.1 ns after clk_core at this
+# step. The transmit data then leave that much later against the forwarded
+# clock, which is made from clk_core. The divider is clocked early to win part
+# of it back. The divider is a scan flop, which scan_en makes a port register
+# in shift mode, where its port skew limit is 1.5 ns. Latencies grew by a
+# factor of 1.18 from this step to the extracted layout in run 017, and the
+# shift-mode mean lay 0.3 ns after the clk_core mean, so the divider leads the
+# mean by 1.0 ns at most here.
+set half_lead_limit 1.0
 set divider [$block findInst {u_clocks.half_phase$_DFF_PN0_}]
 if {$divider eq "NULL"} { utl::error FLW 746 "No clk_half divider flop." }
-set divider_net [[$divider findITerm Q] getNet]
-set tree_buffers {}
-set queue [list $divider_net]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match clkbuf_* [$inst getName]]} continue
-    lappend tree_buffers [$inst getName]
-    lappend queue [[$inst findITerm X] getNet]
-  }
-}
-if {[llength $tree_buffers]} {
-  remove_buffers {*}$tree_buffers
-}
-utl::info FLW 749 "Removed [llength $tree_buffers] tree buffers from the clk_half divider."
-set divider_net [[$divider findITerm Q] getNet]
-set data_loads {}
-foreach iterm [$divider_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  if {[string match *u_clocks.u_half_gate.u_cell [[$iterm getInst] getName]]} continue
-  lappend data_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-lassign [$divider getLocation] divider_x divider_y
-estimate_parasitics -placement
-insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $data_loads \
-  -location [list [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns $divider_y]] \
-  -buffer_name half_phase_data -net_name half_phase_data_net
-estimate_parasitics -placement
-
-set divider_clock [$divider findITerm CLK]
 set half_mean [mean_arrival clk_half]
 set divider_arrival [arrival [get_pins "[$divider getName]/CLK"]]
-utl::info FLW 747 [format "clk_half mean arrival %.3f ns, divider clocked at %.3f ns." \
-  $half_mean $divider_arrival]
-tap $block [list $divider_clock] [expr {$divider_arrival - ($half_mean - $core_mean)}] half_divider_tap
-
-# The early divider gives its data loads hold misses. Their delay cells must go
-# after the data buffer, since one on the divider's own net sat in clk_half's
-# latency (0.78 ns in run 010).
-set_dont_touch [get_nets [[[$divider findITerm Q] getNet] getName]]
+set half_lead [expr {min($half_mean - $core_mean, $half_lead_limit)}]
+utl::info FLW 747 [format "clk_half mean arrival %.3f ns, divider clocked at %.3f ns, to lead clk_core by %.3f ns." \
+  $half_mean $divider_arrival $half_lead]
+tap $block [list [$divider findITerm CLK]] [expr {$core_mean - $half_lead}] half_divider_tap
 
 # REPORT
 report_wns
 set core_mean [mean_arrival clk_core]
-set half_mean [mean_arrival clk_half]
-utl::info FLW 748 [format "Mean arrival clk_core %.3f ns, clk_half %.3f ns." $core_mean $half_mean]
+utl::info FLW 748 [format "Mean arrival clk_core %.3f ns, clk_half %.3f ns." $core_mean [mean_arrival clk_half]]
+set divider_lead [expr {$core_mean - [arrival [get_pins "[$divider getName]/CLK"]]}]
+utl::info FLW 742 [format "clk_half divider leads the mean flop arrival by %.3f ns." $divider_lead]
+if {$divider_lead > $half_lead_limit + 0.1} {
+  utl::warn FLW 749 [format "clk_half divider leads by %.3f ns, over the %.1f ns aimed at." $divider_lead $half_lead_limit]
+}
 dict for {sram pins} $sram_pins {
   foreach iterm $pins {
     set pin [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"]

@@ -71,6 +71,8 @@ export SETUP_SLACK_MARGIN = 0.2
 # tree's non-default rules, and repairs timing and antennas after it routes.
 # Detailed routing runs to its own end.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_margins.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_chains.tcl
 # The ECO's detailed route stops when it is clean, as the flow's own does.
 export ECO_ROUTE_ITERATIONS = 64
 export MIN_ROUTING_LAYER = Metal2

@@ -9,8 +9,8 @@ write_abstract_lef -bloat_occupied_layers $views/leatherback_core.lef
 # ANTENNA AREAS
 # OpenROAD's abstract states no antenna areas, and without them the chip's
 # nets into the core go unchecked. Each input pin gets the gate area of the
-# cells that it drives and each output pin the diffusion area of its driver,
-# as the cells' LEF gives them.
+# cells that it drives and the diffusion area of its pin diode, and each
+# output pin the diffusion area of its driver, as the cells' LEF gives them.
 set areas [dict create]
 set lef [open $::env(CELL_LEF)]
 while {[gets $lef line] >= 0} {
@@ -24,16 +24,18 @@ close $lef
 
 set pin_area [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
-  set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
-  set total 0.0
-  foreach iterm [[$bterm getNet] getITerms] {
-    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/$kind
-    if {[dict exists $areas $key]} {
-      set total [expr {$total + [dict get $areas $key]}]
+  set kinds [expr {[$bterm getIoType] eq "INPUT" ? {ANTENNAGATEAREA ANTENNADIFFAREA} : "ANTENNADIFFAREA"}]
+  foreach kind $kinds {
+    set total 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/$kind
+      if {[dict exists $areas $key]} {
+        set total [expr {$total + [dict get $areas $key]}]
+      }
     }
-  }
-  if {$total > 0} {
-    dict set pin_area [$bterm getName] [list $kind $total]
+    if {$total > 0} {
+      dict lappend pin_area [$bterm getName] [list $kind $total]
+    }
   }
 }
 
@@ -45,8 +47,10 @@ foreach line $text {
   puts $out $line
   regexp {^\s*PIN (\S+)} $line -> pin
   if {[regexp {^\s*USE SIGNAL ;} $line] && [dict exists $pin_area $pin]} {
-    lassign [dict get $pin_area $pin] kind total
-    puts $out [format "    %s %.4f ;" $kind $total]
+    foreach area [dict get $pin_area $pin] {
+      lassign $area kind total
+      puts $out [format "    %s %.4f ;" $kind $total]
+    }
   }
 }
 close $out

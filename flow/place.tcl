@@ -1,2 +1,35 @@
 # Buffers from port buffering and repair join the supply nets.
 global_connect
+
+# PIN DIODES
+# At the chip, the wires from the pads reach the core's inputs on Metal3 and
+# Metal4 over up to 730 um, and the antenna rule counted them against the
+# gate area inside the core alone (the receive B data inputs at a cumulative
+# ratio of 513 against 200, chip around run 017). Every input pin gets a diode
+# beside it, which the core's abstract gives as the pin's diffusion area.
+# Clock inputs get none, because the tree builder's latency balancing stops
+# with signal 11 on a diode at a clock's root.
+set block [ord::get_db_block]
+if {[$block findInst pin_diode_0] eq "NULL"} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] isSpecial]} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set inst [odb::dbInst_create $block $diode pin_diode_$index]
+    [$inst findITerm A] connect [$bterm getNet]
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  utl::info FLW 728 "Placed $index pin diodes."
+  detailed_placement
+  global_connect
+}

@@ -55,6 +55,13 @@ remove_buffer_chains [ord::get_db_block] 4
 
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
 
+# DATA NET REPAIR
+# The tree builder clones the clk_half gate beside each transmit port, and the
+# clone joins the gate's test enable net 1.9 mm away. In run 017 that net
+# reached sign-off with 3.17 ns of slew, since no later repair saw it.
+estimate_parasitics -placement
+repair_design
+
 estimate_parasitics -placement
 repair_timing -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

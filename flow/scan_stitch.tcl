@@ -129,6 +129,33 @@ set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
 set total 0
 foreach unit $units { incr total [lindex $unit 3] }
 
+# LOCKUP LATCHES
+# In test mode each domain's clock comes from clk through its own mux and
+# tree, and in run 017 a chain step from a clk_core flop into an interface
+# domain missed shift hold by up to 2.6 ns. Where a chain changes clock
+# between two rising-edge flops, a latch that is open while the launching
+# flop's clock is low passes the bit on half a period later. It adds no shift
+# cycle. A step into or out of a falling-edge flop already has half a period.
+proc lockup_latch {block launch net name} {
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  lassign [$launch getLocation] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set tie_net [odb::dbNet_create $block ${name}_reset]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+set lockup_count 0
+
 set scan_enable [port_net $block scan_en]
 set report [open $chain_file w]
 set start 0
@@ -186,8 +213,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Stitch: scan input from the pin or the previous flop, enable from scan_en.
   set previous [port_net $block "host_fwd_data\[$chain\]"]
+  # Clocks are read before any latch is added, since each new cell makes the
+  # timer rebuild its graph on the next query.
+  set clocks [dict create]
+  foreach inst $order {
+    dict set clocks [$inst getName] [clock_of $inst]
+  }
+  set previous_inst NULL
   set position 0
   foreach inst $order {
+    if {$previous_inst ne "NULL"
+        && [dict get $clocks [$inst getName]] ne [dict get $clocks [$previous_inst getName]]
+        && ![clocked_through_inverter $previous_inst] && ![clocked_through_inverter $inst]} {
+      set previous [lockup_latch $block $previous_inst $previous "scan_lockup_${chain}_$position"]
+      incr lockup_count
+    }
+    set previous_inst $inst
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
     set q [$inst findITerm Q]
@@ -203,3 +244,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 723 "Scan chain $chain: [llength $order] flops."
 }
 close $report
+utl::info FLW 727 "Placed $lockup_count lockup latches."

@@ -230,7 +230,7 @@ foreach inst $cells {
   }
 }
 # The scan flop or port behind a net, through the buffers and hold delay cells
-# that repair added.
+# that repair added and the lockup latches between clocks.
 proc source_of {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -242,7 +242,12 @@ proc source_of {net} {
     }
     if {$driver eq "NULL"} { return {none {}} }
     if {[[$driver getMaster] findMTerm SCD] ne "NULL"} { return [list flop $driver] }
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return {none {}} }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_dllrq* $master]} {
+      set net [[$driver findITerm D] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} { return {none {}} }
     set net [[$driver findITerm A] getNet]
   }
   return {none {}}

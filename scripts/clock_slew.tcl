@@ -101,6 +101,46 @@ if {![llength $pins]} {
   fail "no clock network pins in mode $mode at the $corner corner"
 }
 
+# CLK_HALF SOURCE
+# clk_half is defined at its clock gates, so the timer does not count the
+# buffers from the divider to the gates as clock network. In func mode their
+# input pins and the gates' clock pins are added and held to clk_half's limit.
+proc gate_feeds {driver} {
+  set found {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    set inst [$load instance]
+    if {[string match *u_half_gate.u_cell [get_full_name $inst]]} {
+      lappend found $load
+    } elseif {[regexp {^sg13g2_(buf|inv)} [get_property $inst ref_name]]} {
+      set below [gate_feeds [get_pins -of_objects $inst -filter "direction==output"]]
+      if {[llength $below]} {
+        lappend found $load {*}$below
+      }
+    }
+  }
+  return $found
+}
+
+set source_pins [dict create]
+if {$mode eq "func"} {
+  set divider [get_cells {u_clocks.half_phase$_DFF_*}]
+  if {[llength $divider] != 1} {
+    fail "[llength $divider] clk_half divider flops found, not one"
+  }
+  if {![dict exists $limits clk_half]} {
+    fail "clk_half has no clock-path transition limit"
+  }
+  foreach pin [gate_feeds [get_pins -of_objects $divider -filter "direction==output"]] {
+    dict set source_pins [get_full_name $pin] [dict get $limits clk_half]
+    if {![sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  if {![dict size $source_pins]} {
+    fail "no path from the clk_half divider to its clock gates"
+  }
+}
+
 # SLEWS
 # A pin that several clocks reach is held to the tightest of their limits.
 proc ps {value} {
@@ -113,6 +153,9 @@ set over {}
 foreach pin $pins {
   set name [get_full_name $pin]
   set limit ""
+  if {[dict exists $source_pins $name]} {
+    set limit [dict get $source_pins $name]
+  }
   foreach clock [get_property $pin clocks] {
     set clock_name [get_name $clock]
     if {![dict exists $limits $clock_name]} {

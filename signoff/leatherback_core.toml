@@ -89,6 +89,11 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, placed by the scan stitcher"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -95,12 +95,14 @@ set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS PINS
 # rst_n, txa_ready and txb_ready end in synchronizers inside the core, and irq
-# is a level that the host samples at leisure. Each is held to one core
-# period, without hold.
+# is a level that the host samples at leisure. The inputs are held to one core
+# period, without hold. irq is held to two, because the core's timing view
+# counts the core's clock latency into its clock-to-output arc (4.95 ns in the
+# chip around run 017), ahead of 3.85 ns of output pad into 5 pF.
 set async_inputs [get_ports {rst_n txa_ready txb_ready}]
 set_max_delay 8.333 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-set_max_delay 8.333 -ignore_clock_latency -to [get_ports irq]
+set_max_delay 16.667 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # TEST PINS

@@ -327,7 +327,9 @@ Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed b
 
 The placer's timing mode is off. With it on, global placement aborted in the timer's required-time search (an assertion in ``RequiredCmp::requiredsSave``, run fpA of record 016), so timing is repaired after placement instead.
 
-The ECO stage runs on the routed database as part of ``make core-route``, in four sessions of its own:
+The ECO stage (``make core-eco``) runs on the routed database in four sessions of its own. It is not part of ``make core-final``, because on run 017 its detailed route stalled at 1,909 violations after eight iterations, so the database that goes to sign-off is the flow's own routed one.
+
+Its sessions are:
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. Extraction rewrites every wire in memory and drops the router's patches, so this session never writes a database.
 - ``flow/eco.tcl`` reads the routed database and those SPEFs and the project's SDC, takes out the delay cells that hold repair had put into the ``clk_half`` divider net, repairs slew, capacitance and fanout, then setup and hold, and legalizes only the cells that the repairs added, resized, rewired or removed, with every other cell locked. Every net of those cells loses its wires and keeps its guides. A net that the repairs made takes the guides of the old net that its buffers split. It writes ``5_4_eco_repaired.odb``.

@@ -96,6 +96,9 @@ report_wns
 # flops' mean.
 proc gated_flops {net} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]

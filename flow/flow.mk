@@ -42,25 +42,29 @@ core-cts: core-place
 	$(CORE_FLOW) cts
 	$(STAMPS) save core cts
 
-# Routing and its ECO stage run on more threads than the rest. The ECO
-# stage extracts 5_3_fillcell.odb, repairs it into 5_4_eco_repaired.odb,
-# routes the changed nets into 5_route.odb and extracts that again into
-# 5_route_eco.txt, each step in a session of its own.
+# Routing runs on more threads than the rest.
 ROUTE_CORES = 12
-CORE_ECO_DONE = $(CORE_RESULTS)/5_route_eco.txt
-CORE_ECO = $(CORE_FLOW) run NUM_CORES=$(ROUTE_CORES)
 
 core-route: core-cts
 	$(STAMPS) restore core
 	$(CORE_FLOW) route NUM_CORES=$(ROUTE_CORES)
-	test $(CORE_ECO_DONE) -nt $(CORE_RESULTS)/5_3_fillcell.odb || { \
-	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
-	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(CORE_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	  ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
-	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; }
 	$(STAMPS) save core route
+
+# The ECO stage extracts 5_3_fillcell.odb, repairs it into 5_4_eco_repaired.odb,
+# routes the changed nets into 5_route.odb and extracts that again into
+# 5_route_eco.txt, each step in a session of its own. It is not part of
+# core-final: on run 017 its detailed route stalled at 1,909 violations, so the
+# signed-off database is the flow's own routed one.
+CORE_ECO = $(CORE_FLOW) run NUM_CORES=$(ROUTE_CORES)
+.PHONY: core-eco
+
+core-eco:
+	ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(CORE_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 
 core-final: core-route
 	$(STAMPS) restore core

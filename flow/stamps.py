@@ -30,7 +30,7 @@ LEVELS = {
              ["flow/dout_registers.tcl", "flow/scan_stitch.tcl", "flow/resize.tcl", "flow/place.tcl"], ["PLACEMENT"]),
             ("cts", ["4_"],
              ["flow/sram_clock_park.tcl", "flow/buffer_chains.tcl", "flow/clock_taps.tcl", "flow/post_cts.tcl"], ["CLOCK TREE"]),
-            ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl", "flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_route.tcl"], ["ROUTING"]),
+            ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl"], ["ROUTING"]),
             ("final", ["6_"], [], ["FINAL"]),
         ],
     },

@@ -62,7 +62,8 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks (hours; `make -k signoff` reports every failure) |
 | `make bench` | the chip testbench under sign-off |
 | `make model` | both Murphi models (about 2.5 minutes, outside CI) |
-| `make core-place`, `core-cts`, `core-route`, `core-final` | the core's flow up to each stage; `core-route` ends with the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make core-place`, `core-cts`, `core-route`, `core-final` | the core's flow up to each stage |
+| `make core-eco` | the ECO stage on the routed core (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`); not part of `core-final`, since its detailed route has not converged |
 | `make chip-seal` | the chip's layout with seal ring and fill |
 | `make views` | every hand-off view of both levels in `build/views`, after both levels' sign-off (hours); `make views-collect` only copies the last runs' files |
 | `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `pad-list` | the project's own checks, each also run by `make signoff` |

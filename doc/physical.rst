@@ -321,7 +321,7 @@ Routing
 
 Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. Placement and global routing keep the same reserves, 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 (``flow/route_layers.tcl``), since Metal2 carries most pin access. The clock tree's non-default rules stay on its nets. After routing, the global router's step repairs slew, capacitance, setup and hold on its own parasitics and adds antenna diodes (five rounds at most), and detailed routing runs to its own end. The floorplan is judged at this step: a run that overflows is not taken on to detailed routing.
 
-The repair at global routing works on the global router's parasitics, which read low against extraction. In run 017 it mended 366 slew misses, and sign-off on the extracted layout found 1,476 pins over the 0.75 ns limit, nine in ten of them under 1.17 ns. ``flow/grt_margins.tcl`` therefore has it repair slew and capacitance to 80% of their limits. Its setup repair also strung 58 single-fanout buffers from ``u_clocks.port_enable[2]`` toward ``u_ingress_host`` (-2.46 ns at sign-off), so ``flow/grt_chains.tcl`` takes every such chain out again after it, buffers the nets for their length (400 um at most between buffers) and repairs setup once more.
+The repair at global routing works on the global router's parasitics, which read low against extraction. In run 017 it mended 366 slew misses, and sign-off on the extracted layout found 1,476 pins over the 0.75 ns limit, nine in ten of them under 1.17 ns. ``flow/grt_margins.tcl`` therefore has it repair slew and capacitance to 80% of their limits. Its setup repair also strung 58 single-fanout buffers from ``u_clocks.port_enable[2]`` toward ``u_ingress_host`` (-2.46 ns at sign-off), so ``flow/grt_chains.tcl`` takes every such chain out again after it, and repairs slew and setup once more.
 
 Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed beside it after placement (``flow/place.tcl``), and the core's abstract gives its diffusion area on the pin. At the chip the wires from the pads reach the core's pins on Metal3 and Metal4 over up to 730 um, and without the diode the antenna rule counted them against the gate area inside the core alone (the receive B data inputs at a cumulative ratio of 513 against 200 in the chip around run 017).
 

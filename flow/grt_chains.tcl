@@ -2,7 +2,7 @@
 # The setup repair after global routing strung 58 single-fanout buffers from
 # u_clocks.port_enable[2] toward u_ingress_host in run 017, which sign-off read
 # at -2.46 ns. Chains are taken out again here, and the nets that they leave
-# are buffered for their length before setup is repaired once more.
+# are repaired for slew and setup once more.
 source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] buffer_chains.tcl]
 set block [ord::get_db_block]
 
@@ -12,7 +12,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_wire_length 400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains_repair.rpt

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints. R17 to R19 come from the first global routing of the core and a review of the floorplan change that followed it. R21 to R24 come from a review of the floorplan without a spine (run record 016), which worked the routing demand across each gap, the longest register-to-register distances and the pins against the pad sides.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints. R17 to R19 come from the first global routing of the core and a review of the floorplan change that followed it. R21 to R24 come from a review of the floorplan without a spine (run record 016), which worked the routing demand across each gap, the longest register-to-register distances and the pins against the pad sides. R25 to R28 come from a review of the flow changes of run 018 (lockup latches, the ``clk_half`` divider's tap, repair margins, pin diodes), which worked shift cycles across a clock change, the divider's lead at sign-off and the transmit pin timing.
 
 Bench runs are named by their plusarg name.
 
@@ -134,5 +134,25 @@ Bench runs are named by their plusarg name.
      - minor
      - Both describe the floorplan and the routing settings as built.
      - this review
+   * - R25
+     - The ``clk_half`` divider was to lead the mean flop arrival by 1.3 ns at the tree step. Latencies grew by a factor of 1.18 from that step to the extracted layout in run 017, and sign-off measures shift-mode port skew from the ``scan_clk`` mean, 0.30 ns after the ``clk_core`` mean, so the lead would come to about 1.83 ns against the 1.5 ns limit. Nothing reported the divider's lead after the tap.
+     - serious
+     - The divider leads by 1.0 ns at most at the tree step, and the tap step reports the lead and warns above 1.1 ns (0.952 ns in run 018).
+     - core sign-off port skew on ``scan_clk``
+   * - R26
+     - A lockup latch was put in wherever the clock changed after a rising-edge flop, so one could stand in front of a falling-edge flop. The latch then opens on the falling edge on which the next flop captures, and the shift step depends on the test trees' skew (a hold miss or an extra shift cycle).
+     - serious (latent, no such step in run 018)
+     - A latch goes only between two rising-edge flops. A step into or out of a falling-edge flop already has half a period.
+     - ``make scan-shift``, core sign-off shift hold
+   * - R27
+     - ``clk_half`` is defined at its clock gates, so the timer does not count the buffers from the divider to the gates as clock network, and ``make clock-slew`` never read them (0.27 ns at two of them on a trial tree). Without ``dont_touch`` on the divider's net, later repair can also add buffers there after the tap has set the lead.
+     - serious
+     - ``make clock-slew`` walks from the divider's output to every copy of the gate and holds those pins to the ``clk_half`` limit. A buffer added there only delays ``clk_half`` and is seen in the transmit pin timing, so the net is left free for repair.
+     - ``make clock-slew``, core sign-off transmit outputs
+   * - R28
+     - The divider's scan neighbour hangs on the ``clk_half`` source tree, about 1.2 mm from its flop on a trial tree, with 0.47 ns of slew.
+     - minor
+     - None yet. It is a data pin, held to the 0.75 ns data limit by sign-off.
+     - core sign-off slew
 
 Every bench run named here passes on the current RTL (run record 005), and both models pass with the rules that their counterexamples added (models note). The checks of R8, R9, R10 and R14 come with the clock trees and sign-off timing, and have not been run yet.

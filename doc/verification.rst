@@ -566,13 +566,17 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - run 012: negative slack in both modes (record 012); the sheet shows every interface but SPI within its budget
      - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails. The first real run also stopped on the clock tree's dummy loads and on the transmit outputs left unclocked, both mended (record 012)
    * - ``clock-slew``
-     - reads the slew at every pin of the routed core's clock network (buffers, inverters, clock gates, muxes and every register and SRAM clock pin) with sign-off's parasitics, in both modes at each corner, against the SDC's clock-path limit of 0.20 ns, and fails where one is over
+     - reads the slew at every pin of the routed core's clock network (buffers, inverters, clock gates, muxes and every register and SRAM clock pin, and in ``func`` the buffers from the ``clk_half`` divider to its gates) with sign-off's parasitics, in both modes at each corner, against the SDC's clock-path limit of 0.20 ns, and fails where one is over
      - fails on run 017: 46 of 13,759 pins over at the slow corner, the worst on the ``clk_half`` gates' clock pins (2.94 ns) and the SRAM tap buffers' inputs (``build/clock-slew-017``)
      - the routed core of run 012 with its sign-off parasitics: 411 pins over the limit at the typical corner (worst 1,041 ps), 618 at the slow corner, exit 2. With a limit of 5 ns read from a scratch copy of the constraints it passes with the same slews, and a missing SPEF, database or limit each fails
    * - ``first-word`` (``tb/first_word_runs.sh``)
      - builds the bench as sign-off does, with the grant-to-first-word monitor bound into the three egress streams, and runs the eleven runs
      - all eleven pass, ``FIGURE first_word_cycles 6`` (``build/hT-first-word-4``)
      - ``+first_word_bound=5``: the ten runs with frames fail (``BENCH FAIL 109138.9 ns: txb: first word written 6 core cycles after its grant, bound 5`` in the workload run), and the spi run passes with no grant (``build/hT-first-word-5``); the script then exits 1, with a line for each failing run
+   * - ``core-wells``
+     - stands in for sign-off's NW.b1 items (its drc keeps parts of the kit's SRAMs as black boxes, and in the table SRAMs those parts give wells that read as different nets). Runs the kit's ``nwell`` and ``nbulay`` rule tables on the core's filled GDS with the SRAMs whole, and fails on any marker or a missing report
+     - pass on the filled GDS of run 017 (0 markers, 565 s on 2 threads), where sign-off's drc reported 260 NW.b1 markers inside the two table SRAMs
+     - a 450 x 270 um window of sign-off's own checked GDS around both tables: 260 markers, exit 2; the same window of the filled GDS passes
    * - ``check-floorplan``, ``check-floorplan-final``
      - holds the placed or routed core to the utilization, keep-out, pin, macro, chain and layer targets
      - pass on the run 010 placement (52.0% at synthesis, 58.5% placed) and on the routed core of run 012 (62.1% placed, fill cells not counted)

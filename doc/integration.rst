@@ -116,7 +116,7 @@ The following are open.
 Test
 ----
 
-Scan chains stay inside the core. Chain i enters on ``host_fwd_data[i]`` and leaves on ``host_ret_data[i]``, through the functional pads, so the chip adds no test pins. ``test_mode`` and ``scan_en`` come straight from their pads. In ``func`` the chip's constraints hold ``scan_en`` at 0, as the board does, because the core's view times it into every scan and clock-gate enable.
+Scan chains stay inside the core. Chain i enters on ``host_fwd_data[i]`` and leaves on ``host_ret_data[i]``, through the functional pads, so the chip adds no test pins. A lockup latch stands at each change of clock inside a chain (684 in run 018), so each chain keeps its length in shift cycles. ``test_mode`` and ``scan_en`` come straight from their pads. In ``func`` the chip's constraints hold ``scan_en`` at 0, as the board does, because the core's view times it into every scan and clock-gate enable.
 
 In ``shift`` the chip puts ``scan_clk`` on ``clk`` and also on ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk``, because the view times those domains from their own clock pins through the functional side of the test muxes. The tester need not drive these pins, since the muxes ignore them in test mode. The tester's timing at the other pins is given in the specification (*Leatherback-RFS specification*, Modes).
 
@@ -144,7 +144,7 @@ Hand-off views
      - the core's layout with its Activ and GatPoly fill, as signed off
      - ``core-fill``, copied by ``core-abstract``
    * - ``leatherback_core.lef``
-     - abstract with the antenna areas of the cells behind its pins
+     - abstract with the antenna areas of the cells and diodes behind its pins
      - ``core-abstract``
    * - ``leatherback_core_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing of the core at each corner in ``func``
@@ -182,7 +182,7 @@ Each Liberty view is written in an OpenROAD session with that corner alone, from
 
 The views do not show the following.
 
-- OpenROAD's abstract has no antenna values. The view flow adds the gate area of the cells behind each input and the diffusion area of each output's driver, from the cells' LEF. No metal area of the core's own wiring is given, so the chip's antenna check counts the chip's wire alone against those gates.
+- OpenROAD's abstract has no antenna values. The view flow adds the gate area of the cells behind each input, the diffusion area of the antenna diode beside each non-clock input (2.02 um2) and the diffusion area of each output's driver, from the cells' LEF. No metal area of the core's own wiring is given, so the chip's antenna check counts the chip's wire alone against those areas.
 - The abstract blocks every layer that the core occupies over its whole area, so it shows no free track over the core.
 - Timing inside the core is only as good as the extraction that it came from. Sign-off extracts the layout once with the kit's OpenRCX rules and writes each corner's SPEF from that extraction, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one and resistance unscaled (the ``C_UNIT`` and ``R_UNIT`` of each SPEF).
 - The Liberty views reduce the core to arcs at its ports and are written in ``func`` only. The chip's own sign-off sees no path inside the core, and in ``shift`` it times the core by the same views (Test). Flat timing reads both netlists and both sets of SPEF, the core's under ``u_core``.

@@ -1,0 +1,61 @@
+Lockup latches, gate taps and repair at global routing
+======================================================
+
+Run 018 is the base flow on the floorplan of record 016, from the placement of run 017's netlist (synthesis and floorplan unchanged, so their stamps were kept), with the changes that run 017's sign-off called for. Placement ran on 8 threads, the tree step on 8 and routing on 12.
+
+- Shift hold between domains (-2.61 ns in run 017) is taken at its cause. The chains change clock wherever a run of interface flops is entered or left, and each domain reaches ``clk`` in test mode through its own mux and tree. ``flow/scan_stitch.tcl`` now puts a lockup latch at every such change between two rising-edge flops.
+- The tree builder's gated branches came 0.84 ns after the free-running flops on a trial tree (c1, run 017's flow on run 017's placement), which made hold misses on every path into a gated flop. ``flow/clock_taps.tcl`` now feeds each late clock gate from an earlier tree net.
+- The ``clk_half`` divider keeps the tree that the tree builder gives it, since the builder clones the gate beside each transmit port, and leads the mean flop arrival by 1.0 ns at most (design review R25). In run 017 it was clocked 3 ns early with its net ``dont_touch``, which gave the scan clock's port skew of 3.78 ns and the 2.9 ns slew at the cloned gate.
+- ``repair_design`` runs once more after the taps, for the cloned gate's test enable (3.17 ns of slew in run 017).
+- Repair at global routing works to 80% of the slew and capacitance limits (``flow/grt_margins.tcl``), and the rebuffer chains that its setup repair strings are taken out after it, followed by another slew and setup repair (``flow/grt_chains.tcl``).
+- Each non-clock input pin has an antenna diode beside it for the chip's wires (``flow/place.tcl``).
+
+Two starts of the tree step stopped. The first stopped with signal 11 in the tree builder's latency balancing (``cts::LatencyBalancer::buildGraph``) on the pin diode at the root of ``clk``, so clock inputs get no diode, and placement was repeated from its resized database (``3_4_place_resized.odb``). The second stopped on an empty net in the gate walk of ``flow/clock_taps.tcl``, which now skips it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - run 017
+     - run 018
+   * - placement
+     - lockup latches, pin diodes
+     - none
+     - 684 (``FLW-0727``), 30 (``FLW-0728``)
+   * - placement repair
+     - setup WNS after repair (ideal clocks)
+     - 0.000 ns
+     - +0.002 ns, TNS -2.0 ns
+   * - clock tree
+     - clock gates moved, free flops' mean arrival
+     - none
+     - 40 of 40, 3.140 ns (``FLW-0739``)
+   * - clock tree
+     - mean arrival, clk_core and clk_half
+     - 3.368 and 3.717 ns
+     - 3.366 and 5.450 ns (``FLW-0748``); the divider leads by 0.952 ns (``FLW-0742``)
+   * - clock tree
+     - SRAM clock offsets ahead of the mean
+     - 1.007 to 1.236 ns
+     - 0.974 to 1.383 ns
+   * - clock tree
+     - clk_core flop arrivals, 5th, 50th and 95th percentile and largest (placement parasitics, slow corner)
+     - 3.458, 3.554, 4.775 and 5.243 ns (trial c1)
+     - 3.298, 3.804, 4.202 and 4.560 ns
+   * - clock tree repair
+     - setup WNS; hold endpoints before repair, delay cells
+     - +0.179 ns; 1,292 (trial c1), 1,035
+     - +0.134 ns; 925, 1,041
+   * - global route
+     - overflow, wire length
+     - 0, 6,107,004 um
+     - 0, 6,171,206 um (Metal2 50.4%, Metal3 51.1%, Metal4 30.4%, Metal5 32.2%)
+   * - global route repair
+     - slew misses mended, setup WNS after the flow's repair
+     - 366; -1.351 ns on 58 endpoints
+     - 452 (to 80% of the limit); -0.880 ns on 10 endpoints
+   * - rebuffer chains after global route repair
+     - buffers taken out, setup WNS after the second repair
+     - not run
+     - 58 (the ``port_enable`` path again), +0.056 ns (global-route estimate, margin 0.2)

@@ -59,3 +59,19 @@ Two starts of the tree step stopped. The first stopped with signal 11 in the tre
      - buffers taken out, setup WNS after the second repair
      - not run
      - 58 (the ``port_enable`` path again), +0.056 ns (global-route estimate, margin 0.2)
+   * - global route step
+     - elapsed
+     - 56 min 36 s
+     - 25 min 9 s, 2 min 4 s of it in the chain removal and second repair
+   * - detailed route
+     - violations after each iteration
+     - 21,649, 5,462, 5,146, 226, 0
+     - 23,672, 5,625, 5,100, 297, 58, 22, 8, 8, 1, 1, 0
+   * - antenna repair after routing
+     - nets over the ratio, each round followed by the router to 0 violations
+     - 33, 12, 1, 0
+     - 36, 1, 1, 0
+   * - detailed route step
+     - elapsed (12 threads)
+     - 56 min 46 s
+     - 60 min 31 s

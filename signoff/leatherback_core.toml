@@ -122,6 +122,17 @@ from = ["u_host_in.u_fifo.g_entry[*].word", "u_host_out.u_fifo.g_entry[*].word",
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tx_a.u_ready_sync.g_bit[0].u_second", "u_tx_b.u_ready_sync.g_bit[0].u_second"]
+reason = "the radio's ready, synchronized on clk_half and read by the scheduler on clk_core; clk_half is clk_core divided by two in a fixed phase, the constraints hold the path to one core period, and clk_half reaches its flops about 2 ns after clk_core (run 018), which keeps the hold"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tx_a.tx_data", "u_tx_a.tx_start", "u_tx_a.tx_valid", "u_tx_b.tx_data", "u_tx_b.tx_start", "u_tx_b.tx_valid"]
+to = ["txa_data", "txa_start", "txa_valid", "txb_data", "txb_start", "txb_valid"]
+reason = "transmit outputs leave on clk_half and the radio takes them on txa_clk or txb_clk, which the falling-edge divider makes from clk_core in a fixed phase to clk_half; they are timed as outputs against the forwarded clocks (interface note, transmit)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_spi.address", "u_spi.is_read", "u_spi.shift_in"]
 reason = "SPI request fields, held until the request toggle has crossed into clk_core"

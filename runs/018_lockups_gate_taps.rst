@@ -75,3 +75,48 @@ Two starts of the tree step stopped. The first stopped with signal 11 in the tre
      - elapsed (12 threads)
      - 56 min 46 s
      - 60 min 31 s
+
+The routed core went through ``make core-final`` and ``make core-fill`` and then through the whole sign-off (``signoff run`` on 8 threads into ``build/signoff/leatherback_core``). The flow's ECO stage was not run, and ``make core-route`` no longer runs it (physical notes, Routing).
+
+.. list-table:: Core sign-off, run 017 against run 018
+   :header-rows: 1
+
+   * - check
+     - run 017
+     - run 018
+   * - setup, func, slow corner
+     - -2.499 ns, 514 endpoints, TNS -239.7 ns
+     - -0.974 ns, 434 of 17,376 endpoints, TNS -87.7 ns (``u_clocks.port_enable[0]`` to the link table's address register)
+   * - hold, func
+     - -0.027 ns at the fast corner, 9 endpoints
+     - -0.301 ns slow (42 endpoints), -0.276 ns typical (51), -0.264 ns fast (96); the worst from the flops behind ``u_regs.g_session[3]``'s gate into ``u_tracker.holdoff_timer``
+   * - hold, shift
+     - -2.608 ns slow, -1.406 ns fast
+     - -1.445 ns slow (125 endpoints, ``u_host_out.u_fifo.wr_gray[3]`` into its synchronizer), -0.976 ns typical, -0.747 ns fast (186)
+   * - shift setup
+     - -1.791 ns (``scan_en`` to the cloned gate)
+     - met
+   * - recovery (``u_core_reset`` to ``u_spi``)
+     - -0.571 ns
+     - met
+   * - slew over 0.75 ns, slow corner
+     - 1,475 pins, worst 3.17 ns
+     - 1,065 pins, worst 2.21 ns (the cloned ``clk_half`` test mux's select, on ``test_mode``), median 0.84 ns
+   * - capacitance
+     - 2 to 3 pins
+     - none
+   * - ports without a buffer (``port_buffers``)
+     - the same 8 ports
+     - 8 ports, ``host_fwd_data[0..7]``, whose chain-head flop takes its scan input from the pin's own net
+   * - port skew
+     - ``host_clk`` 0.664 ns; ``scan_clk`` 3.78 ns slow
+     - ``host_clk`` within 0.6 ns; ``scan_clk`` 1.94 ns slow, the ``clk_half`` divider alone (at 2.263 ns against the mean of 4.205 ns)
+   * - crossings
+     - not run
+     - pass once the transmit outputs and the synchronized radio ready were listed (74 crossings of ``clk_half`` into ``clk_core`` and the ports)
+   * - structure, equivalence, RTL, gate-level bench
+     - not run
+     - pass, with the 684 lockup latches listed
+   * - routing, antennas, grid, IR drop, power
+     - routing and antennas pass
+     - all pass

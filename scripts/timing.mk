@@ -2,14 +2,16 @@
 # and run from the project's root.
 
 # FLAT TIMING
-# Both netlists that sign-off wrote, with the parasitics that it extracted for
-# each level. The flow's own netlist of the core left 110 drivers partly
-# annotated. FLAT_DRAFT=1 times netlists without parasitics and ideal clocks.
+# Both final netlists, with the parasitics that sign-off extracted for each
+# level. The core's is the one that sign-off wrote, since the flow's own left
+# 110 drivers partly annotated, and the chip's is the flow's, since sign-off's
+# names the bond pads, which have no timing view. FLAT_DRAFT=1 times netlists
+# without parasitics and with ideal clocks.
 FLAT_DIR ?= build/flat-timing
 FLAT_RUN ?= final
 FLAT_DRAFT ?= 0
 FLAT_THREADS ?= 2
-FLAT_CHIP_NETLIST ?= $(FLAT_SIGNOFF)/leatherback_chip/layout/final.v
+FLAT_CHIP_NETLIST ?= build/chip/results/ihp-sg13g2/leatherback_chip/base/6_final.v
 FLAT_CORE_NETLIST ?= $(FLAT_SIGNOFF)/leatherback_core/layout/final.v
 FLAT_SIGNOFF ?= build/signoff
 FLAT_CORNER_slow = slow_1p08V_125C

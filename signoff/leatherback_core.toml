@@ -83,6 +83,11 @@ name = ["host_ret_data*", "host_ret_valid", "host_ret_start", "host_fwd_ready",
 modes = ["shift"]
 output_ns = [1.15, 24.55]
 
+# CLOCK OFFSETS
+[[timing.offset]]
+name = ["u_clocks.half_phase$_DFF_PN0_"]
+reason = "the clk_half divider is clocked ahead of the mean flop arrival, so that clk_half, which passes the divider's tree, its gate and the test mux, reaches the transmit flops nearer the forwarded clocks (physical notes, clock tree)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

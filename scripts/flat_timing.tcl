@@ -85,7 +85,7 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 0.50 [get_clocks clk_half]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
-  foreach domain {rxa_clk rxb_clk host_clk spi_clk} {
+  foreach domain {clk_half rxa_clk rxb_clk host_clk spi_clk} {
     foreach {launch capture} [list $domain clk_core clk_core $domain] {
       # Synchronized crossing, bounded by the core period
       set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]

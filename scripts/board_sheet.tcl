@@ -25,7 +25,7 @@ set interfaces {
   spi_in    "SPI inputs"             spi_clk   45.0  0.0 input
   spi_out   "SPI output"             spi_clk   45.0  0.0 output
   async_in  "Asynchronous inputs"    -          8.333 - bound
-  async_out "Interrupt output"       -          8.333 - bound
+  async_out "Interrupt output"       -         16.667 - bound
 }
 
 # READING
@@ -165,7 +165,7 @@ if {$draft} {
 append text "This sheet gives the timing of every signal pin as the board sees it, from flat timing of the chip's netlist with the core's netlist inside it. Every figure counts from the clock at its own pin, not from the registers inside, and the clocks' setup uncertainty and the 5% derates are included. A margin is the flat timing slack against the specification's budget, and a figure plus its margin equals what the budget allows.\n\n"
 append text "- Input setup is the time that data must reach its pin before the capturing edge at the clock pin, and input hold the time that it must stay after that edge.\n"
 append text "- Clock-to-out is the time from the launching edge at the clock pin to the data at its pin. A transmit output counts from the rising edge of its forwarded clock (``txa_clk`` or ``txb_clk``) that comes before the data change.\n"
-append text "- An asynchronous input is held to one core period from its pin to its synchronizer, setup included, and ``irq`` to one core period from its flop to the pin. Neither has a hold check.\n\n"
+append text "- An asynchronous input is held to one core period from its pin to its synchronizer, setup included, and ``irq`` to two core periods from its flop to the pin. Neither has a hold check.\n\n"
 append text "Board loads are 10 pF on host and transmit outputs and 5 pF on the others. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.\n\n"
 
 # RUN

@@ -120,3 +120,49 @@ The routed core went through ``make core-final`` and ``make core-fill`` and then
    * - routing, antennas, grid, IR drop, power
      - routing and antennas pass
      - all pass
+   * - lvs
+     - pass (run 017, 11 of 11)
+     - pass (11 of 11)
+   * - mutants (the core's draw)
+     - 25 of 30
+     - 26 of 30 (survivors 5, 21, 22 and 27)
+   * - drc
+     - every deck 0 markers but 260 NW.b1 (the table SRAMs' black box) and one extra set unfinished
+     - not ended when this record was written
+
+.. image:: 018_global_route_placement.png
+   :width: 600
+
+Cause and effect
+----------------
+
+The shift hold misses that remain are capture paths between domains (``u_host_out.u_fifo.wr_gray`` into its synchronizer in the host domain, -1.45 ns), not chain steps: the lockup latches took every chain step out of the worst list. The flow repairs in ``func`` only, where those paths are crossings without a hold check.
+
+The gate taps took the spread of ``clk_core`` arrivals at the tree step from 1.32 ns (5th to 95th percentile, trial c1) to 0.90 ns, and the hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early, the worst the gates of ``u_regs.g_session[3]``, whose flops now take their clock 0.88 ns before ``u_tracker``'s at the fast corner, so func hold is worse than in run 017 (-0.26 ns against -0.03 ns) while setup gained 1.5 ns. A tap with a bound on how early it may move a branch, or hold repair on extracted parasitics, is the next step.
+
+The worst setup path is the port enable ``u_clocks.port_enable[0]`` through the link table's access arbiter (-0.97 ns), an 8 ns chain of about twenty gates and four long wires that repair has already buffered and sized. Register stages for the enables beside their consumers are an RTL change, with this report as its reason.
+
+Of the 1,065 slew misses, the worst is the cloned ``clk_half`` test mux's select on ``test_mode`` (2.21 ns), which no repair sees while the constraints hold ``test_mode`` by case analysis. Nine in ten of the rest lie under 1.01 ns. The port buffer misses are the eight chain heads, whose scan input the stitcher takes from the pin's own net, ahead of the input buffer.
+
+``clk_half`` reaches its flops 2.1 ns after ``clk_core`` at the tree step with the divider 0.95 ns early, and the transmit outputs keep 3.70 ns of setup and 1.71 ns of hold at the pins in flat timing. At sign-off the divider led the mean by 1.94 ns at the slow corner, more than the tree step gave, so it is now listed as a timing offset, clocked apart for the transmit pins.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 018
+   * - ``make scan-shift`` (final netlist, 684 lockup latches)
+     - pass, every chain at its length (chain 7 in 1,003 cycles for 1,005 flops, as before)
+   * - ``make check-floorplan-final``
+     - pass: 63.2% placed, 288 read registers within 43.1 um of their pins, chains of 1,004 and 1,005 flops
+   * - ``make clock-slew``
+     - fails: 80 of 14,741 clock-network pins over 0.20 ns at the slow corner, 56 at typical, 55 at fast, all at the inputs of tap and wire buffers (worst 1.29 ns, ``gate_clk_tap_0``), which stand beside their sinks and far from the tree net that feeds them
+   * - ``make flat-timing``
+     - fails inside the core only: func setup -1.110 ns and hold -0.365 ns slow, hold -0.301 ns fast; shift hold -1.522 ns slow, -0.799 ns fast
+   * - ``make board-sheet``
+     - every interface budget met at both corners (doc/board_timing.rst)
+   * - ``make pad-list``, ``make chip-tm2``
+     - pass

@@ -2,9 +2,9 @@
 
 Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a full chip in IHP SG13G2. It sits between a two-channel proximity radio and the payload's downlink controller and buffers CCSDS Proximity-1 Version-3 transfer frames (up to 1,024 bytes, CRC-32) for up to four surface sessions in both directions. Sequence-controlled forward frames are held in the buffer until the surface acknowledges them, and go-back-N resends them from there. The core runs at 120 MHz with eight two-port 512x32 SRAM banks, two 256x32 table SRAMs and 78 pads in a CQFP-80 package.
 
-![The assembled chip, run 012](runs/012_chip_routed.png)
+![The assembled chip around core run 018](runs/018_chip.png)
 
-The design is **not signed off**. Both levels were built to GDS and through whole sign-off runs once (run 012), on a floorplan whose global route overflowed at the spine crossings. The core has since been given a new floorplan without a spine (three banks along each of the north and south edges, the other two banks and the tables back to back in the middle), which routes globally with no overflow under the real reserves and clock rules (record 016), and a clock tree built in test mode with its long nets split. Run 017 takes the current RTL and flow from synthesis to a routed core. No layout of the current RTL has yet been through sign-off, so the table below still gives run 012's sign-off figures where no later run has one. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. Run 018 (record 018) takes the current RTL and flow from placement to a routed and filled core, and the chip around it, through both levels' sign-off. The core now routes in one hour with no global-route overflow and no detailed-routing or antenna violation, passes lvs, equivalence, crossings, the gate-level bench and its mutant draw, and meets every interface budget of the specification in flat timing of both levels. It still misses setup by 0.97 ns on a soft-reset path across the die, func hold by 0.30 ns, shift hold by 1.45 ns and the 0.75 ns slew limit on 1,065 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
 ## RTL freeze
 
@@ -12,44 +12,45 @@ The RTL is frozen as of this pass. From now on an RTL change needs a reason from
 
 ## Targets
 
-Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics.
+Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics. Run 018 was built with the flow of commit `291b40c`. The sign-off configuration's crossing entries for the transmit outputs and the timing offset of the `clk_half` divider came after its first sign-off run, and the checks that they touch (crossings, clocks) were run again on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns (120 MHz) at the slow corner | setup -2.499 ns on 514 endpoints (core sign-off) | 017 |
-| hold | at both corners | -0.027 ns fast in `func` (9 endpoints); -2.608 ns slow, -1.406 ns fast in `shift` (core sign-off) | 017 |
-| slew | 0.75 ns | 1,475 pins over at the slow corner, worst 3.17 ns; clock pins within 150 ps at typical | 017 |
-| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 1.007 to 1.236 ns (after the clock tree, placement parasitics) | 017 |
-| starting utilization | 52% | 52.0% (62.1% placed and routed, fill cells not counted) | 012 |
+| core clock | 8.333 ns (120 MHz) at the slow corner | setup -0.974 ns on 434 endpoints (core sign-off) | 018 |
+| hold | at both corners | `func` -0.264 ns fast, -0.301 ns slow; `shift` -1.445 ns slow, -0.747 ns fast (core sign-off) | 018 |
+| slew | 0.75 ns | 1,065 pins over at the slow corner, worst 2.21 ns; no capacitance miss; register clock pins within 150 ps at typical | 018 |
+| clock-path slew | 0.20 ns (constraints) | 80 of 14,741 clock-network pins over at the slow corner, all at tap and wire buffer inputs (`make clock-slew`) | 018 |
+| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 0.974 to 1.383 ns (after the clock tree, placement parasitics) | 018 |
+| starting utilization | 52% | 52.0% (63.2% placed and routed, fill cells not counted) | 018 |
 | die | larger of 52% and the pad ring | 2,987.2 x 2,410 um (ring minimum 2,800 x 2,160) | 010 |
 | cells | about 31,000 | 41,236 logic cells at 4 sessions | 001 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 012 |
-| throughput | `rate_pct` 100 at every port | 100; all eleven bench runs pass on RTL and, from random starts, on both levels' netlists | 014 |
-| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches | 014 |
-| mutants | 85% of 30, 70% of 20 in control | chip's draw 90% and 90%; core's draw 83% (25 of 30, five survivors change no pin) and 100% | current bench |
-| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.73 ns, hold margin 0.68 ns (board sheet) | 012 |
-| host outputs | 8.0 ns into 10 pF | smallest margin 3.62 ns | 012 |
-| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.13 ns (hold, `rxa_start`) | 012 |
-| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.81 ns (`txa_start`, slow) | 012 |
-| SPI | 45% each way | `spi_mosi` hold -0.08 ns (fast), -0.03 ns (slow) at the chip's sign-off; -0.10 ns in the board sheet | 014, 012 |
-| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, all shift through on the final netlist (`make scan-shift`) | 012 |
-| reset | no control output unknown after reset | passes (`make reset-x`) | 012 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 012 |
-| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 012 |
-| IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 012 |
-| routing, antennas | clean | core: routing and antennas pass (sign-off) | 017 |
-| DRC, LVS | clean | core of run 012: 181 DRC markers, 53 LVS shorts; run 017 not yet checked; chip: DRC in part (see open items) | 012 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 018 |
+| throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 018 |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches; passes again in run 018 | 014 |
+| mutants | 85% of 30, 70% of 20 in control | core's draw 26 of 30 (87%); chip's draw 90% and 90% | 018, 014 |
+| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.42 ns, hold margin 0.39 ns (board sheet) | 018 |
+| host outputs | 8.0 ns into 10 pF | smallest margin 2.39 ns | 018 |
+| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.55 ns (hold, `rxb_data`) | 018 |
+| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.70 ns, hold margin 1.71 ns | 018 |
+| SPI | 45% each way | smallest margin 0.47 ns (`spi_mosi` hold, fast) | 018 |
+| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,004 to 1,005 flops each, 684 lockup latches, all shift through (`make scan-shift`) | 018 |
+| reset | no control output unknown after reset | passes (`make reset-x`, on the RTL) | current RTL |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 018 |
+| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 018 |
+| IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 018 |
+| routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 018 |
+| LVS | clean | core passes; the chip's pads and core pins pass, and its core item waits for a core run whose drc passes | 018 |
+| DRC | clean | core of run 017: every deck 0 markers but one extra rule set unfinished, and 260 NW.b1 that sign-off's black box of the table SRAMs makes (`make core-wells` passes); chip: density misses in 19 windows | 017 |
 
 ## Open items
 
-- Run 017 (record 017) is the first layout of the current RTL and flow: no global-route overflow, zero detailed-routing violations in five iterations, antennas clean. Sign-off of its timing gives setup -2.50 ns and hold -0.03 ns in `func`, and -2.61 ns hold in `shift`; drc and lvs were not run. The ECO stage's repair (setup -0.42 ns on its own timing) did not route: its detailed route stalled at 1,909 violations.
-- The `clk_half` divider is tapped early and its output held `dont_touch`, which now gives the worst port skew in shift mode (3.78 ns) and the largest capacitance miss; with `clk_half` bounded as a crossing that tap has lost its reason.
-- The worst path at global routing is a port soft reset (``u_clocks.port_enable[2]``) that crosses the die to the host ingress stream's state register.
-- Shift mode: the tree is built in test mode, which takes the interface domains' test clock from 4.7 to 5.3 ns late to 1.8 to 3.0 ns (scratch runs on the run 015 placement), but the flow repairs hold in the functional mode only, since a second timing mode crashed the tree step. Shift hold between domains is then held only by the tree's balance.
-- Clock-path slew: the constraints limit clock paths to 0.20 ns and `make clock-slew` reads every pin of the clock network. The split long nets and buffered tree drivers met it on a scratch tree (130 ps slow, 96 ps typical), but no routed layout of the current flow has been measured.
-- Port budgets: pins in the row gaps lie up to 730 um from their pads (design review R23), so the core's budgets and the SPI hold minimum are to be taken again from flat timing of the new layout.
-- The chip has not been rebuilt around the new core. Its DRC with the deck's extra rules on the run 012 chip reported in part: 2,191 back-end markers (1,024 `metal1_pin_Offgrid`, 572 `Pad.fR_M2` and the other recommended pad exit lengths, 140 `M2.b` of the old core's routing) and one `M2Fil.h`, with two of the extra rule sets still running after two and a half hours.
-- The core's own mutant draw catches 25 of 30 (83%, against 85%). The five survivors left change no pin while `test_mode` is low (verification note).
+- Setup: the worst paths run from the port enables in `u_clocks` through the ingress and egress control to the link and descriptor tables' access registers (-0.97 ns). Repair has already buffered them across the die; the next step is a register stage for the enables beside their consumers, an RTL change with this report as its reason.
+- Hold: the clock-gate taps that took 0.84 ns of skew out of the tree put a few gated branches early after routing (u_regs' session gates into u_tracker, -0.30 ns), and shift-mode capture paths between domains still miss (-1.45 ns). The flow's hold repair sees neither, because the ECO stage on extracted parasitics has not converged (its detailed route stalled at 1,909 violations on run 017) and the flow times one mode only.
+- The flow repairs hold on the transmit outputs against forwarded clocks whose latency mixes both corners in one session; sign-off times them one corner at a time and passes them.
+- Slew: the cloned `clk_half` test mux takes `test_mode`, which no repair sees under its case analysis (2.21 ns), and the repair at global routing still leaves about a thousand pins between 0.75 and 1.0 ns after extraction. The chain heads take their scan input from the pin's own net, so `host_fwd_data[0..7]` reach logic without a buffer.
+- Clock-path slew: the tap buffers stand beside their sinks, far from the tree net that feeds them, so their inputs see up to 1.29 ns.
+- DRC: sign-off's drc of the core reports 260 NW.b1 markers inside the two table SRAMs, which come from its black box of the kit's SRAM (a `tool:` row; `make core-wells` runs the kit's rules on the whole layout instead). The extra rule sets take over two hours; on the core of run 017 one had not ended after 2 h 40 min. The chip misses metal density in 19 of its 800 um windows over the core (Metal2 22.4% and 1.2% of the kit's fill against 25%), and its back-end deck had not ended on the chip of run 017.
+- The chip's lvs cannot pass its core item until one core run passes drc and lvs on the same GDS.
 - The placer's timing mode aborts in the timer (record 016), so placement is not timing-driven.
 
 ## Use
@@ -66,7 +67,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make core-eco` | the ECO stage on the routed core (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`); not part of `core-final`, since its detailed route has not converged |
 | `make chip-seal` | the chip's layout with seal ring and fill |
 | `make views` | every hand-off view of both levels in `build/views`, after both levels' sign-off (hours); `make views-collect` only copies the last runs' files |
-| `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `pad-list` | the project's own checks, each also run by `make signoff` |
+| `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `pad-list`, `core-wells` | the project's own checks, each also run by `make signoff`; `core-wells` stands in for sign-off's NW.b1 items |
 
 `build/` holds every result and may be a link to a cache folder. A stage of the core's flow is kept when the content of its inputs is unchanged (`flow/stamps.py`), so a new checkout does not rebuild it.
 

@@ -14,3 +14,4 @@ Leatherback-RFS
    models
    verification
    design_review
+   release

@@ -197,3 +197,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 routing violations after detailed routing
      - 
      - :doc:`017_middle_pair_routed`
+   * - lockup latches, gate taps, repair margins and chain removal at global routing (run 018)
+     - 4
+     - routed, finished and through sign-off of both levels (drc still running when recorded); flat timing and board sheet
+     - -0.974 (sign-off, func)
+     - -87.7
+     - -0.264 func fast, -0.301 func slow; -1.445 shift slow (sign-off)
+     - 0
+     - 0 routing violations after detailed routing
+     - 
+     - :doc:`018_lockups_gate_taps`

@@ -1,0 +1,68 @@
+Release 1.0
+===========
+
+Release 1.0 hands off the best routed databases of both levels, from run 018. It is **not signed off**: neither level has a sign-off run that ends in SIGNOFF PASS, and the open items below stand in ``signoff/pending`` with their figures.
+
+Source
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - flow of the layout
+     - commit ``291b40c`` (run 018); later commits change documents, the sign-off configuration's crossing entries and timing offset, and the own checks, but no stage input of the layout
+   * - core layout
+     - run 018, placement to routed and filled core (record 018)
+   * - chip layout
+     - the chip of commit ``291b40c`` around the core of run 018, with seal ring and fill
+   * - RTL
+     - frozen, with the registered bank grants of design review R20
+
+Sign-off
+--------
+
+Both levels went through a whole ``signoff run`` into ``build/signoff/NAME`` in the session of run 018. ``make signoff`` has not been run from a clean checkout in one piece: its parts (``core-final``, ``core-fill``, the core's sign-off, ``core-abstract``, ``core-views``, ``chip-seal``, the chip's sign-off and the own checks) were run one after another on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - what is open
+   * - ``leatherback_core``
+     - not PASS
+     - setup -0.974 ns, func hold -0.301 ns, shift hold -1.445 ns, 1,065 slew misses and the eight chain-head ports without a buffer; drc (the NW.b1 markers of the table SRAMs' black box, a ``tool:`` row, and the extra rule sets, which run for hours)
+   * - ``leatherback_chip``
+     - not PASS
+     - lvs of the core item (waits for a core run whose drc passes), metal density in 19 windows over the core, and the back-end and extra decks; timing, electrical, antennas, routing, grid and IR drop pass
+
+``signoff run --release`` was started at each level after those runs. What it reported is in the closing section below.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - make target
+     - where
+   * - assembled GDS with seal ring and fill
+     - ``make chip-seal``
+     - ``build/chip/results/ihp-sg13g2/leatherback_chip/base/leatherback_chip.gds``
+   * - pad list by group, with ring order
+     - ``make pad-list``
+     - :doc:`pads`, written from the chip's database
+   * - board timing sheet
+     - ``make board-sheet``
+     - :doc:`board_timing`, from flat timing of run 018 with both levels' extracted parasitics; every interface budget holds at both corners
+   * - hand-off views of both levels
+     - ``make views`` (``make views-collect`` after the runs)
+     - ``build/views``, listed in ``build/views/views.txt``
+
+Open items
+----------
+
+The README's open items list every miss with its cause and next step. In short, the core's timing needs register stages for the port enables (setup), a bounded clock-gate tap and an ECO stage whose route converges (hold), and a repair that sees ``test_mode``'s net (slew). The chip needs more metal over the core for density.

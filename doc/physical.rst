@@ -56,7 +56,7 @@ Pins
 
 Each core pin sits on the edge that faces its pad, in ring order, within the stretches of that edge that no macro along it covers (``flow/pins.tcl``, sourced once the macros are placed). The slots of a side, supply slots included, are spread evenly over those stretches. North pins therefore fall into the two gaps of the north row (host forward pins and ``host_clk`` in the west gap, host return pins in the east gap) and south pins into the gaps of the south row, while the west and east pins spread over the free edge between the rows. Pins on the north and south edges are on Metal4, those on the west and east edges on Metal3. The ring order is kept once, in ``flow/ring.tcl``, and both ``flow/pins.tcl`` and the pad ring read it.
 
-A pin in a row gap lies up to 730 um along the edge from its pad (``host_fwd_data[0]``), where the chip's top-level wire was first budgeted at about 300 um. The port budgets are therefore taken again from flat timing of this layout (see Port budgets of the core).
+A pin in a row gap lies up to 730 um along the edge from its pad (``host_fwd_data[0]``), where the chip's top-level wire was first budgeted at about 300 um. Flat timing of the chip around run 018 meets every interface budget at the chip's pins at both corners, the smallest margins being 0.39 ns of host input hold, 0.47 ns of SPI input hold and 0.55 ns of receive hold (board timing sheet), so the core's budgets below still hold with the longer wires.
 
 Pad ring
 --------

@@ -127,8 +127,8 @@ Bench runs are named by their plusarg name.
    * - R23
      - Pins confined to the row gaps lie up to 730 um along the edge from their pads (``host_fwd_data[0]``, ``host_ret_data[0]``, 687 um for ``spi_sclk`` and ``scan_en``), where the budgets allowed about 300 um of top-level wire. The host input maximum grows by about 1.08 ns instead of 0.91 ns, the 0.1 pF output load lies below the wire's own 0.13 pF, and the SPI hold minimum taken from run 012 loses about 0.09 ns at the fast corner.
      - minor
-     - The port budgets and the output load are taken again from flat timing of this layout (physical notes, Port budgets of the core).
-     - flat timing, board timing sheet
+     - The port budgets were held against flat timing of this layout. In run 018 every interface budget holds at the chip's pins at both corners (smallest margin 0.39 ns, host input hold), so the budgets stand (physical notes, Port budgets of the core).
+     - flat timing and board timing sheet of run 018
    * - R24
      - The plan and the physical notes still described the spine and the smaller global routing reserves of a script that no longer exists.
      - minor

@@ -224,7 +224,7 @@ The following are open.
 
 - The same comparison with flat timing calls for tighter output budgets in the core, a maximum of 14.35 ns on the host outputs and 50.00 ns on ``spi_miso``, and a minimum of -2.25 ns on the transmit outputs. They are not applied yet.
 - The core's ``shift`` budgets are still 2.05 to 20.95 ns on inputs and 1.15 to 24.55 ns on outputs, from the mean arrival of ``scan_clk``. They follow the earlier tester allowance of 2 to 20 ns and have not been derived again from the tester timing of the specification.
-- Neither level has been signed off with the new input minima, the chip's transmit multicycle or the new views.
+- Both levels went through sign-off with the new input minima, the chip's transmit multicycle and the views written without the driving cell in run 018, and the chip's timing passes on them.
 
 Test
 ----
@@ -302,4 +302,4 @@ The views do not show the following.
 - The SDCs source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so they can only be read where that command is installed.
 - ``views-collect`` does not check that the files come from one layout. After runs on different layouts only a whole ``make views`` gives a consistent folder.
 
-``make views`` has not been run whole. Its commands were checked with ``make -n views``, and ``views-collect`` has copied the files of earlier runs into a scratch folder. No timing view written without the driving cell has been through the chip's sign-off.
+``make views`` has not been run whole in one command. For run 018 its parts ran one after another on the same layout (``core-final``, ``core-fill``, the core's sign-off, ``core-abstract``, ``core-views``, ``chip-seal``, the chip's sign-off), and ``make views-collect`` then filled ``build/views`` with every file in the tables above. The chip's sign-off on those views passes its timing at both corners in both modes.

@@ -547,7 +547,7 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - bad input and what it gave
    * - ``scan-shift``
      - shifts a pattern and its inverse through all eight chains of the core's netlist in Icarus, with cell models built from the kit's Liberty, and checks each chain's length and order against the stitcher's chain file
-     - pass on the placed netlist, on the netlist after the clock tree (run 010 database; record 011) and on the final netlist of run 012
+     - pass on the placed netlist, on the netlist after the clock tree (run 010 database; record 011), on the final netlist of run 012, and on the placed and final netlists of run 018 with its 684 lockup latches
      - a copy with the scan inputs of chains 2 and 5 swapped at position 400: both chains fail, exit 2. Before the port-reset fix the real netlist failed at the port reset synchronizers of chains 1 to 4 and 6
    * - ``reset-x``
      - runs the chip RTL in Icarus with every clock running and ``rst_n`` low for 102 ns, then checks every control output, and data outputs while their valid is low, for x or z at every clock edge for 5 us
@@ -563,11 +563,11 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - two pads swapped in a copy of the ring, and one pad removed: each fails with the side and position
    * - ``flat-timing``, ``board-sheet``
      - time both levels' netlists with both levels' extracted parasitics, and write the pin-level sheet
-     - run 012: negative slack in both modes (record 012); the sheet shows every interface but SPI within its budget
+     - run 018: negative slack inside the core only (func setup -1.110 ns, hold -0.365 ns slow; shift hold -1.522 ns slow); the sheet shows every interface within its budget at both corners
      - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails. The first real run also stopped on the clock tree's dummy loads and on the transmit outputs left unclocked, both mended (record 012)
    * - ``clock-slew``
      - reads the slew at every pin of the routed core's clock network (buffers, inverters, clock gates, muxes and every register and SRAM clock pin, and in ``func`` the buffers from the ``clk_half`` divider to its gates) with sign-off's parasitics, in both modes at each corner, against the SDC's clock-path limit of 0.20 ns, and fails where one is over
-     - fails on run 017: 46 of 13,759 pins over at the slow corner, the worst on the ``clk_half`` gates' clock pins (2.94 ns) and the SRAM tap buffers' inputs (``build/clock-slew-017``)
+     - fails on run 018: 80 of 14,741 pins over at the slow corner, all at the inputs of tap and wire buffers (worst 1.29 ns); run 017 had 46 of 13,759
      - the routed core of run 012 with its sign-off parasitics: 411 pins over the limit at the typical corner (worst 1,041 ps), 618 at the slow corner, exit 2. With a limit of 5 ns read from a scratch copy of the constraints it passes with the same slews, and a missing SPEF, database or limit each fails
    * - ``first-word`` (``tb/first_word_runs.sh``)
      - builds the bench as sign-off does, with the grant-to-first-word monitor bound into the three egress streams, and runs the eleven runs
@@ -575,9 +575,9 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - ``+first_word_bound=5``: the ten runs with frames fail (``BENCH FAIL 109138.9 ns: txb: first word written 6 core cycles after its grant, bound 5`` in the workload run), and the spi run passes with no grant (``build/hT-first-word-5``); the script then exits 1, with a line for each failing run
    * - ``core-wells``
      - stands in for sign-off's NW.b1 items (its drc keeps parts of the kit's SRAMs as black boxes, and in the table SRAMs those parts give wells that read as different nets). Runs the kit's ``nwell`` and ``nbulay`` rule tables on the core's filled GDS with the SRAMs whole, and fails on any marker or a missing report
-     - pass on the filled GDS of run 017 (0 markers, 565 s on 2 threads), where sign-off's drc reported 260 NW.b1 markers inside the two table SRAMs
+     - pass on the filled GDS of run 017 (0 markers, 565 s on 2 threads), where sign-off's drc reported 260 NW.b1 markers inside the two table SRAMs, and on that of run 018
      - a 450 x 270 um window of sign-off's own checked GDS around both tables: 260 markers, exit 2; the same window of the filled GDS passes
    * - ``check-floorplan``, ``check-floorplan-final``
      - holds the placed or routed core to the utilization, keep-out, pin, macro, chain and layer targets
-     - pass on the run 010 placement (52.0% at synthesis, 58.5% placed) and on the routed core of run 012 (62.1% placed, fill cells not counted)
+     - pass on the run 010 placement (52.0% at synthesis, 58.5% placed), on the routed core of run 012 (62.1% placed, fill cells not counted) and on that of run 018 (63.2%, chains traced through the lockup latches)
      - a bad copy of the database fails (first pass); the routed-layer test, first exercised in run 012, fails with Metal5 taken out of its layer list

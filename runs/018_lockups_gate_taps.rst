@@ -164,5 +164,9 @@ Own checks
      - fails inside the core only: func setup -1.110 ns and hold -0.365 ns slow, hold -0.301 ns fast; shift hold -1.522 ns slow, -0.799 ns fast
    * - ``make board-sheet``
      - every interface budget met at both corners (doc/board_timing.rst)
+   * - ``make core-wells``
+     - pass, 0 markers on the filled GDS
    * - ``make pad-list``, ``make chip-tm2``
      - pass
+
+Not run or not finished here: ``make signoff`` as one command from a clean checkout, the ECO stage (``make core-eco``), and the drc of both levels, whose extra rule sets were still running when this record was written. ``signoff run --release`` was started at both levels after the sign-off runs.

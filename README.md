@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip around core run 018](runs/018_chip.png)
 
-The design is **not signed off**. Run 018 (record 018) takes the current RTL and flow from placement to a routed and filled core, and the chip around it, through both levels' sign-off. The core now routes in one hour with no global-route overflow and no detailed-routing or antenna violation, passes lvs, equivalence, crossings, the gate-level bench and its mutant draw, and meets every interface budget of the specification in flat timing of both levels. It still misses setup by 0.97 ns on a soft-reset path across the die, func hold by 0.30 ns, shift hold by 1.45 ns and the 0.75 ns slew limit on 1,065 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. Run 018 (record 018) takes the current RTL and flow from placement to a routed and filled core, and the chip around it, through both levels' sign-off. The core now routes in one hour with no global-route overflow and no detailed-routing or antenna violation, and passes lvs, equivalence, crossings, the gate-level bench and its mutant draw. The chip meets every interface budget of the specification in flat timing of both levels' netlists and parasitics. The core still misses setup by 0.97 ns on a port-enable path across the die, func hold by 0.30 ns, shift hold by 1.45 ns and the 0.75 ns slew limit on 1,065 pins. Every miss stands in [signoff/pending](signoff/pending) with its figure. Release 1.0 ([doc/release.rst](doc/release.rst)) hands off the databases of run 018 as they stand.
 
 ## RTL freeze
 

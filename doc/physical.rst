@@ -155,10 +155,9 @@ Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um
 
 Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink:
 
-- The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean.
-
+- The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean. In run 018 all 40 gates moved, the spread of ``clk_core`` arrivals at this step fell from 1.32 to 0.90 ns (5th to 95th percentile) and hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early instead (``u_regs.g_session[3]``'s gates, 0.88 ns ahead of ``u_tracker`` at the fast corner), so the move needs a bound.
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
-- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival, but by 1.0 ns at most at this step, because it is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. From this step to the extracted layout the latencies of run 017 grew by a factor of 1.18, and the shift-mode mean lay 0.3 ns after the ``clk_core`` mean, so 1.0 ns here comes to about 1.5 ns at sign-off. Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
+- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival, but by 1.0 ns at most at this step, because it is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. From this step to the extracted layout the latencies of run 017 grew by a factor of 1.18, and the shift-mode mean lay 0.3 ns after the ``clk_core`` mean, so 1.0 ns here was to come to about 1.5 ns at sign-off. In run 018 the divider led by 0.95 ns at this step and by 1.94 ns at sign-off, so sign-off's configuration lists it as a register clocked apart for pin timing (``[[timing.offset]]``). Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
 
 Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 

@@ -33,7 +33,7 @@ Both levels went through a whole ``signoff run`` into ``build/signoff/NAME`` in 
      - what is open
    * - ``leatherback_core``
      - not PASS
-     - setup -0.974 ns, func hold -0.301 ns, shift hold -1.445 ns, 1,065 slew misses and the eight chain-head ports without a buffer; drc (the NW.b1 markers of the table SRAMs' black box, a ``tool:`` row, and the extra rule sets, which run for hours)
+     - setup -0.974 ns, func hold -0.301 ns, shift hold -1.445 ns, 1,065 slew misses and the eight chain-head ports without a buffer; drc's extra rule sets, which run for hours (the release run's back end, front end and wells pass)
    * - ``leatherback_chip``
      - not PASS
      - lvs of the core item (waits for a core run whose drc passes), metal density in 19 windows over the core, and the back-end and extra decks; timing, electrical, antennas, routing, grid and IR drop pass

@@ -573,10 +573,6 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - builds the bench as sign-off does, with the grant-to-first-word monitor bound into the three egress streams, and runs the eleven runs
      - all eleven pass, ``FIGURE first_word_cycles 6`` (``build/hT-first-word-4``)
      - ``+first_word_bound=5``: the ten runs with frames fail (``BENCH FAIL 109138.9 ns: txb: first word written 6 core cycles after its grant, bound 5`` in the workload run), and the spi run passes with no grant (``build/hT-first-word-5``); the script then exits 1, with a line for each failing run
-   * - ``core-wells``
-     - stands in for sign-off's NW.b1 items (its drc keeps parts of the kit's SRAMs as black boxes, and in the table SRAMs those parts give wells that read as different nets). Runs the kit's ``nwell`` and ``nbulay`` rule tables on the core's filled GDS with the SRAMs whole, and fails on any marker or a missing report
-     - pass on the filled GDS of run 017 (0 markers, 565 s on 2 threads), where sign-off's drc reported 260 NW.b1 markers inside the two table SRAMs, and on that of run 018
-     - a 450 x 270 um window of sign-off's own checked GDS around both tables: 260 markers, exit 2; the same window of the filled GDS passes
    * - ``check-floorplan``, ``check-floorplan-final``
      - holds the placed or routed core to the utilization, keep-out, pin, macro, chain and layer targets
      - pass on the run 010 placement (52.0% at synthesis, 58.5% placed), on the routed core of run 012 (62.1% placed, fill cells not counted) and on that of run 018 (63.2%, chains traced through the lockup latches)

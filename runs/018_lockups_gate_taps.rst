@@ -127,8 +127,8 @@ The routed core went through ``make core-final`` and ``make core-fill`` and then
      - 25 of 30
      - 26 of 30 (survivors 5, 21, 22 and 27)
    * - drc
-     - every deck 0 markers but 260 NW.b1 (the table SRAMs' black box) and one extra set unfinished
-     - not ended when this record was written
+     - every deck 0 markers but one extra set unfinished, and 260 NW.b1 in the wells report inside the table SRAMs' black box
+     - back end, front end and wells pass (release run); extra sets 1 and 2 pass, the others had not ended
 
 .. image:: 018_global_route_placement.png
    :width: 600
@@ -145,6 +145,8 @@ The worst setup path is the port enable ``u_clocks.port_enable[0]`` through the 
 Of the 1,065 slew misses, the worst is the cloned ``clk_half`` test mux's select on ``test_mode`` (2.21 ns), which no repair sees while the constraints hold ``test_mode`` by case analysis. Nine in ten of the rest lie under 1.01 ns. The port buffer misses are the eight chain heads, whose scan input the stitcher takes from the pin's own net, ahead of the input buffer.
 
 ``clk_half`` reaches its flops 2.1 ns after ``clk_core`` at the tree step with the divider 0.95 ns early, and the transmit outputs keep 3.70 ns of setup and 1.71 ns of hold at the pins in flat timing. At sign-off the divider led the mean by 1.94 ns at the slow corner, more than the tree step gave, so it is now listed as a timing offset, clocked apart for the transmit pins.
+
+Sign-off's wells deck marks 260 NW.b1 inside the two table SRAMs in both runs, in parts of their layout that its black box keeps. The kit's rules on the whole filled GDS give none. Sign-off 1.6d does not count them: its release run of run 018 found nothing failing under the ``tool:`` row that listed them, so the row, and the project's own check that stood in for it, were taken out again.
 
 Own checks
 ----------
@@ -164,8 +166,6 @@ Own checks
      - fails inside the core only: func setup -1.110 ns and hold -0.365 ns slow, hold -0.301 ns fast; shift hold -1.522 ns slow, -0.799 ns fast
    * - ``make board-sheet``
      - every interface budget met at both corners (doc/board_timing.rst)
-   * - ``make core-wells``
-     - pass, 0 markers on the filled GDS
    * - ``make pad-list``, ``make chip-tm2``
      - pass
 

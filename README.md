@@ -40,7 +40,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 | IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 018 |
 | routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 018 |
 | LVS | clean | core passes; the chip's pads and core pins pass, and its core item waits for a core run whose drc passes | 018 |
-| DRC | clean | core of run 017: every deck 0 markers but one extra rule set unfinished, and 260 NW.b1 that sign-off's black box of the table SRAMs makes (`make core-wells` passes); chip: density misses in 19 windows | 017 |
+| DRC | clean | core: back end, front end and wells pass (release run); the extra rule sets had not all ended; chip: density misses in 19 windows (chip around run 017) | 018, 017 |
 
 ## Open items
 
@@ -49,7 +49,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 - The flow repairs hold on the transmit outputs against forwarded clocks whose latency mixes both corners in one session; sign-off times them one corner at a time and passes them.
 - Slew: the cloned `clk_half` test mux takes `test_mode`, which no repair sees under its case analysis (2.21 ns), and the repair at global routing still leaves about a thousand pins between 0.75 and 1.0 ns after extraction. The chain heads take their scan input from the pin's own net, so `host_fwd_data[0..7]` reach logic without a buffer.
 - Clock-path slew: the tap buffers stand beside their sinks, far from the tree net that feeds them, so their inputs see up to 1.29 ns.
-- DRC: sign-off's drc of the core reports 260 NW.b1 markers inside the two table SRAMs, which come from its black box of the kit's SRAM (a `tool:` row; `make core-wells` runs the kit's rules on the whole layout instead). The extra rule sets take over two hours; on the core of run 017 one had not ended after 2 h 40 min. The chip misses metal density in 19 of its 800 um windows over the core (Metal2 22.4% and 1.2% of the kit's fill against 25%), and its back-end deck had not ended on the chip of run 017.
+- DRC: the core's back end, front end and wells pass in the release run of run 018; of the kit's extra rule sets, which a release leaves out, sets 1 and 2 pass and the others take over two hours and had not ended. The chip misses metal density in 19 of its 800 um windows over the core (Metal2 22.4% and 1.2% of the kit's fill against 25%), and its back-end deck on the chip of run 017 gave 1,024 `metal1_pin_Offgrid` markers and the pads' exit-length markers that sign-off notes and does not count.
 - The chip's lvs cannot pass its core item until one core run passes drc and lvs on the same GDS.
 - The placer's timing mode aborts in the timer (record 016), so placement is not timing-driven.
 
@@ -67,7 +67,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make core-eco` | the ECO stage on the routed core (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`); not part of `core-final`, since its detailed route has not converged |
 | `make chip-seal` | the chip's layout with seal ring and fill |
 | `make views` | every hand-off view of both levels in `build/views`, after both levels' sign-off (hours); `make views-collect` only copies the last runs' files |
-| `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `pad-list`, `core-wells` | the project's own checks, each also run by `make signoff`; `core-wells` stands in for sign-off's NW.b1 items |
+| `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `pad-list` | the project's own checks, each also run by `make signoff` |
 
 `build/` holds every result and may be a link to a cache folder. A stage of the core's flow is kept when the content of its inputs is unchanged (`flow/stamps.py`), so a new checkout does not rebuild it.
 

@@ -38,7 +38,10 @@ Both levels went through a whole ``signoff run`` into ``build/signoff/NAME`` in 
      - not PASS
      - lvs of the core item (waits for a core run whose drc passes), metal density in 19 windows over the core, and the back-end and extra decks; timing, electrical, antennas, routing, grid and IR drop pass
 
-``signoff run --release`` was started at each level after those runs. What it reported is in the closing section below.
+``signoff run --release`` was run at each level after those runs, into ``build/release/NAME``.
+
+- ``leatherback_core``: SIGNOFF FAIL, 25 checks passed, failed ``mutants``, ``drc``, ``slack``, ``electrical`` and ``record``. Its mutant draw caught 25 of 30 (83.3%, survivor ``egress_stream.sv:124`` besides the four of the sign-off run). Its drc, without the kit's extra rules as for every release over 10,000 cells, failed only on pending rows under which nothing failed any more, which are now removed, so the back end, front end and wells pass. ``record`` failed because ``runs/signoff.csv`` still held run 012's figures, which ``signoff run --record`` then renewed. lvs, equivalence, crossings, clocks, IR drop and the gate-level bench pass.
+- ``leatherback_chip``: RELEASE-CHIP
 
 Deliverables
 ------------

@@ -27,7 +27,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 018 |
 | throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 018 |
 | coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches; passes again in run 018 | 014 |
-| mutants | 85% of 30, 70% of 20 in control | core's draw 26 of 30 (87%); chip's draw 90% and 90% | 018, 014 |
+| mutants | 85% of 30, 70% of 20 in control | core's draw 26 of 30 (87%) in the sign-off run, 25 of 30 (83%) in the release run's draw (survivor `egress_stream.sv:124`); chip's draw 90% and 90% | 018, 014 |
 | host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.42 ns, hold margin 0.39 ns (board sheet) | 018 |
 | host outputs | 8.0 ns into 10 pF | smallest margin 2.39 ns | 018 |
 | receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.55 ns (hold, `rxb_data`) | 018 |

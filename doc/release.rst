@@ -41,7 +41,7 @@ Both levels went through a whole ``signoff run`` into ``build/signoff/NAME`` in 
 ``signoff run --release`` was run at each level after those runs, into ``build/release/NAME``.
 
 - ``leatherback_core``: SIGNOFF FAIL, 25 checks passed, failed ``mutants``, ``drc``, ``slack``, ``electrical`` and ``record``. Its mutant draw caught 25 of 30 (83.3%, survivor ``egress_stream.sv:124`` besides the four of the sign-off run). Its drc, without the kit's extra rules as for every release over 10,000 cells, failed only on pending rows under which nothing failed any more, which are now removed, so the back end, front end and wells pass. ``record`` failed because ``runs/signoff.csv`` still held run 012's figures, which ``signoff run --record`` then renewed. lvs, equivalence, crossings, clocks, IR drop and the gate-level bench pass.
-- ``leatherback_chip``: RELEASE-CHIP
+- ``leatherback_chip``: no verdict yet when this note was written. Of its checks, timing in both modes at both corners, electrical, antennas, routing, grid, IR drop, power, crossings, equivalence and the RTL comparison passed; lvs stopped with an error on its one open item, the core, for which no core run has yet passed drc and lvs on the same GDS. Its drc, bench, coverage, mutants and gate-level bench had not reported.
 
 Deliverables
 ------------

@@ -51,6 +51,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 - Clock-path slew: the tap buffers stand beside their sinks, far from the tree net that feeds them, so their inputs see up to 1.29 ns.
 - DRC: the core's back end, front end and wells pass in the release run of run 018; of the kit's extra rule sets, which a release leaves out, sets 1 and 2 pass and the others take over two hours and had not ended. The chip misses metal density in 19 of its 800 um windows over the core (Metal2 22.4% and 1.2% of the kit's fill against 25%), and its back-end deck on the chip of run 017 gave 1,024 `metal1_pin_Offgrid` markers and the pads' exit-length markers that sign-off notes and does not count.
 - The chip's lvs cannot pass its core item until one core run passes drc and lvs on the same GDS.
+- Mutants: the sign-off run's draw of the core catches 26 of 30, but the release run drew `egress_stream.sv:124` (the host output's `frame_cut_q` never reset) as well and caught 25 of 30. That survivor is listed with its reason in the verification note.
 - The placer's timing mode aborts in the timer (record 016), so placement is not timing-driven.
 
 ## Use

@@ -65,19 +65,27 @@ foreach column {0 1 2} {
 
 # MIDDLE PAIR
 # Banks 6 and 7 stand back to back in the middle of the core, bank 6 facing
-# north and bank 7 south, each with a table beside it: the descriptor table faces
-# north and the link table south. Traffic between the two halves runs
-# round both ends of the pair, and the west and east edges stay free for the
-# radio ports.
-set middle_width [expr {$bank_width + 2 * $keep_out + $table_width}]
+# north and bank 7 south, with the two tables east of them: the descriptor
+# table faces north and the link table south. Neither layer that runs north
+# and south (Metal2, Metal4) crosses a macro, so a channel between the pair
+# and the tables is kept free of cells for the clock trunk and the wires
+# between the two halves, which would otherwise go round the row's ends.
+set channel 12.0
+set middle_width [expr {$bank_width + $channel + $table_width}]
 set middle_x [expr {($core_x0 + $core_x1 - $middle_width) / 2}]
 set middle_y [snap [expr {($core_y0 + $core_y1) / 2}] $core_y0 $row_height]
-set table_x [expr {$middle_x + $bank_width + 2 * $keep_out}]
+set table_x [expr {$middle_x + $bank_width + $channel}]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 place [lindex $banks 6] $middle_x $middle_y MX
 place [lindex $banks 7] $middle_x [expr {$middle_y - $bank_height}] R0
 place [lindex $tables 0] $table_x $middle_y MX
 place [lindex $tables 1] $table_x [expr {$middle_y - $table_height}] R0
+
+set pair_east [[[lindex $banks 6 2] getBBox] xMax]
+set table_west [[[lindex $tables 0 2] getBBox] xMin]
+set row_south [ord::microns_to_dbu [expr {$middle_y - $bank_height}]]
+set row_north [ord::microns_to_dbu [expr {$middle_y + $bank_height}]]
+odb::dbBlockage_create $block $pair_east $row_south $table_west $row_north
 
 # KEEP-OUTS
 cut_rows -halo_width_x $keep_out -halo_width_y $keep_out

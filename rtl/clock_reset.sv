@@ -147,7 +147,23 @@ module clock_reset (
   end
 
   assign port_core_rst_n = test_mode ? {6{rst_n}} : port_enable;
-  assign stream_reset = ~port_enable;
+
+  // Each stream takes its own copy of the enable, loaded from the same soft
+  // reset bit in the same cycle. A single register served both the port
+  // synchronizer at the pads and the stream's control in the core's centre,
+  // and its wire set the core's worst setup path.
+  (* keep *)
+  logic [5:0] stream_reset_q;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stream_reset_q <= '1;
+    end else begin
+      stream_reset_q <= soft_reset;
+    end
+  end
+
+  assign stream_reset = stream_reset_q;
 
   reset_sync u_rxa_reset (
     .clk        (clk_rxa),

@@ -102,6 +102,38 @@ foreach inst $cells {
   }
 }
 
+# MIDDLE CHANNEL
+# The channel between banks 6 and 7 and the tables carries the clock trunk
+# and the wires between the two halves on Metal2 and Metal4, which no macro
+# lets through. Trial c2 of run record 019 had its channel filled by the
+# placer and overflowed there, so it must hold no cell over the pair's height.
+set pair_north [$block findInst {u_buffer.g_bank\[6\].u_bank.u_sram.u_macro}]
+set pair_south [$block findInst {u_buffer.g_bank\[7\].u_bank.u_sram.u_macro}]
+set table_north [$block findInst u_queue.u_desc.u_table.u_macro]
+if {$pair_north eq "NULL" || $pair_south eq "NULL" || $table_north eq "NULL"} {
+  lappend failures "banks 6 and 7 or the descriptor table not found"
+} else {
+  set channel_x0 [[$pair_north getBBox] xMax]
+  set channel_x1 [[$table_north getBBox] xMin]
+  set channel_y0 [[$pair_south getBBox] yMin]
+  set channel_y1 [[$pair_north getBBox] yMax]
+  set channel [setting flow/macros.tcl channel]
+  if {[um [expr {$channel_x1 - $channel_x0}]] < $channel - 0.5} {
+    lappend failures [format "middle channel %.1f um wide, %s um set" [um [expr {$channel_x1 - $channel_x0}]] $channel]
+  }
+  set inside 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box xMax] > $channel_x0 && [$box xMin] < $channel_x1 && [$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
+      incr inside
+    }
+  }
+  puts [format "middle channel %.1f um wide, %d cells in it" [um [expr {$channel_x1 - $channel_x0}]] $inside]
+  if {$inside} {
+    lappend failures "$inside cells lie in the middle channel"
+  }
+}
+
 # DOUT REGISTERS
 # Every read data pin of a bank or table reaches its register's D pin within
 # the limit, measured centre to centre along the axes. A register in the first row outside the

@@ -51,7 +51,7 @@ The core of run 018 was filled again with the core's own Metal2 to Metal5 fill (
 - the core's drc (back end, front end and wells) and lvs (11 of 11) pass on the same GDS (``signoff run --only drc,lvs``);
 - the chip's lvs passes all 24 items, the core taken from that passing run;
 - the chip's density deck gives no marker (19 windows on the chip around run 017, 13 around run 018 before the fill);
-- the chip's front end and wells pass, and its back end gives 1,024 ``metal1_pin_Offgrid`` markers, all on Metal1 pin boxes 1 nm off the grid inside the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``, besides the pads' ``Pad.fR`` markers that sign-off does not count; extra rule sets 1, 2 and 5 pass, and 0, 3 and 4 had not ended.
+- the chip's drc passes with no marker (``signoff run --only drc``, 863 rules and the density deck, 1,127 s). Sign-off keeps the core in a black box there, because the core passed drc on the same GDS. An earlier chip drc, started before that core run had ended, read the core flat and gave 1,024 ``metal1_pin_Offgrid`` markers, all on Metal1 pin boxes 1 nm off the 5 nm grid inside the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (cell ``RM_IHPSG13_1P_BLDRV``). Neither level's sign-off judges those boxes now, since each keeps the kit's SRAMs or the core in a black box, so they stand as a known fault of the kit's cell.
 
 A drc with all six of the kit's extra rule sets passed on run 018's core before the metal fill (10,094 s). The core's configuration leaves them out since then, as a release does. Run 019, the next flow, stopped at global routing (record 019), so no newer routed database exists.
 

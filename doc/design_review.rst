@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints. R17 to R19 come from the first global routing of the core and a review of the floorplan change that followed it. R21 to R24 come from a review of the floorplan without a spine (run record 016), which worked the routing demand across each gap, the longest register-to-register distances and the pins against the pad sides. R25 to R28 come from a review of the flow changes of run 018 (lockup latches, the ``clk_half`` divider's tap, repair margins, pin diodes), which worked shift cycles across a clock change, the divider's lead at sign-off and the transmit pin timing.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. R1 to R10 are the faults found then, and each fix is now part of the plan. R11 to R16 were found in a second reading of the plan. Each of them holds for the plan as first written, and its fix is now in the interface note (*Leatherback-RFS interface*) or, for R14, in the shift mode's constraints. R17 to R19 come from the first global routing of the core and a review of the floorplan change that followed it. R21 to R24 come from a review of the floorplan without a spine (run record 016), which worked the routing demand across each gap, the longest register-to-register distances and the pins against the pad sides. R25 to R28 come from a review of the flow changes of run 018 (lockup latches, the ``clk_half`` divider's tap, repair margins, pin diodes), which worked shift cycles across a clock change, the divider's lead at sign-off and the transmit pin timing. R29 and R30 come from a review of the middle channel and the stream reset registers of run 020, which worked the channel's tracks against the wires that cross the middle row, the longest crossings, the pin strips, the rails in the channel and the reset levels in every mode.
 
 Bench runs are named by their plusarg name.
 
@@ -154,5 +154,15 @@ Bench runs are named by their plusarg name.
      - minor
      - None yet. It is a data pin, held to the 0.75 ns data limit by sign-off.
      - core sign-off slew
+   * - R29
+     - The plan still gave the middle row as 1,114.1 um wide with bank and table 12 um apart and every cell placed round it, while the script builds a row of 1,192.7 um with a 90.5 um channel that holds no cell (40,090 um2), and derived the channel's width nowhere.
+     - minor
+     - The physical notes and the specification give the row as built and derive the width. The channel's row segment must hold a VDD and a VSS TopMetal1 strap, or its rails stay unconnected (``PDN-0179``, as at 60 um). At this position 90 um does so with 25.1 and 7.2 um to spare. Any position would need 97.8 um.
+     - run 020 floorplan (``PDN`` log), this review
+   * - R30
+     - ``scripts/check_floorplan.tcl`` passed trial c2's placement, whose channel the placer had filled (1,204 cells) and which then overflowed by 169 at global routing, so a lost or shrunk blockage would pass CI.
+     - minor
+     - The check fails when any cell lies in the channel over the pair's height, or when the channel is narrower than set. It fails on trial c2's placement and passes on run 020's.
+     - ``scripts/check_floorplan.tcl``
 
 Every bench run named here passes on the current RTL (run record 005), and both models pass with the rules that their counterexamples added (models note). The checks of R8, R9, R10 and R14 come with the clock trees and sign-off timing, and have not been run yet.

@@ -35,19 +35,23 @@ Every ingress stream writes any of the eight banks and every egress stream reads
      - banks 3, 4 and 5 in MX
      - north
    * - middle of the core, back to back
-     - bank 6 (MX) and the descriptor table (MX) above, bank 7 (R0) and the link table (R0) below
+     - bank 6 (MX) and the descriptor table (MX) above, bank 7 (R0) and the link table (R0) below, a 90 um channel between banks and tables
      - north and south
-   * - between the rows and round the middle pair
+   * - between the rows, round the middle row and beside the tables
      - every other cell
      -
 
-The three banks of a row take 2,056.5 of the core's 2,267.0 um, and the two gaps of 105.3 um between them carry that edge's pins. The middle pair is 1,114.1 um wide, bank and table 12 um apart, and centred on the core. The logic therefore forms one region with a strip of about 400 um between the middle pair and each row and a corridor of 576 um at each end of the pair, through which traffic between the north and south halves passes. Each bank's read data registers stand in the first row outside its keep-out, beside the pins (``flow/dout_registers.tcl``, design review R18), and every other cell is left to the placer.
+The three banks of a row take 2,056.5 of the core's 2,267.0 um, and the two gaps of 105.3 um between them carry that edge's pins. The middle row is 1,192.7 um wide (banks 6 and 7 from x = 547.3 um, the tables from 1,323.3 um) and centred on the core, with a strip of about 400 um between it and each edge row and a corridor of 537 um at each end. Each bank's read data registers stand in the first row outside its keep-out, beside the pins (``flow/dout_registers.tcl``, design review R18), and every other cell is left to the placer.
+
+No macro lets a wire through on Metal2 or Metal4, the two layers that run north and south, so every wire between the two halves of the core crosses the middle row in the channel between banks and tables or round its ends. A placement blockage keeps the channel free of cells over the height of the bank pair, so it carries only those wires and the clock trunk. It leaves 188 tracks a vertical layer, about 196 after the routing reserves and the supply via stacks, and run 018's routed core had 111 such connections that would take about 125 of them. Its width is set by the power grid. The channel's rows carry Metal1 rails, which reach the grid only through TopMetal1 straps (pitch 79.8 um), so the row segment there must hold both a VDD and a VSS strap. At this position 90 um does so with 25.1 and 7.2 um to spare, and 60 um did not (``PDN-0179``). In run 018, with bank and table 12 um apart and the slit filled by the placer, the trunk of the clock tree and most wires between the halves went round the row, about 1 ns late at global routing (run record 019). The worst crossing over the banks falls from about 1,580 um to 1,150 um with the channel (design review R29). ``scripts/check_floorplan.tcl`` fails if any cell lies in the channel.
 
 We compared three arrangements at global routing with the reserves of ``flow/route_layers.tcl`` and the tree's non-default rules kept (run record 016):
 
 * the earlier two columns of four banks around a spine, with channels between facing rows, which overflowed where the channels cross the spine in every run since record 008;
 * banks 6 and 7 and both tables turned 90 degrees against the west and east edges, with their pins facing the middle, which the power grid could not serve, since the SRAMs' Metal4 supply bars then run parallel to the horizontal Metal5 straps and only 19 of each bank's 112 bars were reached;
-* the arrangement above, which routed with no overflow.
+* the arrangement above with bank and table 12 um apart, which routed with no overflow (runs 016 to 019).
+
+Run 020 then compared the 12 um slit, kept free of cells, against the 90 um channel from the same placement settings and netlist: both routed globally with no overflow, and the channel gave 4% less wire (5.84 m against 6.09 m) and -0.36 ns against -0.69 ns of setup before repair at global routing (run record 020).
 
 ``flow/macros.tcl`` finds the SRAMs by master name under ``u_buffer`` and ``u_queue``, orders them by the index in their names, and places them with ``place_macro`` on the site and row grid. Rows are cut 6 um around every macro so that no cell abuts one.
 
@@ -153,7 +157,7 @@ The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 bi
 
 Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um (the tree builder moves buffers out of the SRAMs as if the whole array were one blockage, which left nets of up to 1,450 um and 840 ps at their clock pins), with the small buffers and delay cells barred, and puts a buffer beside any test clock mux or clock gate whose loads see more than 0.18 ns. It also takes out every chain of four or more single-fanout rebuffers (``flow/buffer_chains.tcl``), since placement repair with ideal clocks can string dozens of them on one path (47 in run 017, 1.13 ns with the tree). After the taps, ``repair_design`` runs once more, because the cloned ``clk_half`` gate joins the test enable net of the original gate 1.9 mm away, and in run 017 that net reached sign-off with 3.17 ns of slew.
 
-Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink:
+Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink. Where that tree net's buffer lies more than 250 um away, repeaters (``sg13g2_buf_8``) stand on the line between them, one every 250 um, and the choice counts 0.12 ns for each buffer and 0.2 ns a millimetre of wire. Up to run 019 the long wire hung on the tree net, and in run 018 the tap buffers' inputs saw up to 1.29 ns of slew at sign-off (80 pins over the 0.20 ns clock-path limit). Read on run 019's tree at placement parasitics, with 0.2 ns counted for each buffer, the repeaters took the tap pins over 0.20 ns from 35 of 51 to 4 of 160 (worst 0.23 ns), but the divider then led by 1.16 ns, so the buffers were counted at 0.12 ns for run 020, whose divider led by 1.03 ns with every SRAM inside its window.
 
 - The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean. In run 018 all 40 gates moved, the spread of ``clk_core`` arrivals at this step fell from 1.32 to 0.90 ns (5th to 95th percentile) and hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early instead (``u_regs.g_session[3]``'s gates, 0.88 ns ahead of ``u_tracker`` at the fast corner), so the move needs a bound.
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.

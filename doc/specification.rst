@@ -570,7 +570,7 @@ Floorplan
 Every ingress stream writes any bank and every egress stream reads any bank, so the banks and tables face one shared region of logic.
 
 - Three banks stand along the north edge in R0 and three along the south edge in MX, each row flush with its edge and with its pin edges facing the middle. The two gaps in each row carry that edge's pins.
-- The other two banks and the two tables stand back to back in the middle of the core, bank 6 and the descriptor table facing north, bank 7 and the link table facing south. Traffic between the two halves passes round both ends of the pair.
+- The other two banks and the two tables stand back to back in the middle of the core, bank 6 and the descriptor table facing north, bank 7 and the link table facing south. A 90 um channel between the banks and the tables holds no cells, so that the clock trunk and the wires between the two halves can cross the middle row there as well as round its ends.
 - Each bank's and table's read data registers sit beside its pins.
 - ``rx_port``, ``tx_port`` and their crossing FIFOs take the west edge (channel A) and the east edge (channel B), which no macro covers, and the host ports lie below the north row's gaps. The rest is placed by the tool in the region between the rows.
 - The core's pins sit on the edge that faces their pads, in the stretches that no macro covers. Signals are routed on Metal1 to Metal5.

@@ -70,7 +70,7 @@ foreach column {0 1 2} {
 # and south (Metal2, Metal4) crosses a macro, so a channel between the pair
 # and the tables is kept free of cells for the clock trunk and the wires
 # between the two halves, which would otherwise go round the row's ends.
-set channel 12.0
+set channel 90.0
 set middle_width [expr {$bank_width + $channel + $table_width}]
 set middle_x [expr {($core_x0 + $core_x1 - $middle_width) / 2}]
 set middle_y [snap [expr {($core_y0 + $core_y1) / 2}] $core_y0 $row_height]

@@ -217,3 +217,23 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 
      - 
      - :doc:`019_fitted_parasitics`
+   * - stream reset registers, 12.8 um slit kept free (run 020a)
+     - 4
+     - global route, stopped in its repair
+     - -0.688 (global-route estimate, before repair)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`020_middle_channel`
+   * - stream reset registers, 90.5 um middle channel (run 020b)
+     - 4
+     - routed, finished, filled and through the core's sign-off
+     - +0.300 (sign-off, func)
+     - 0.0
+     - -0.025 func fast, -0.036 func slow; -0.277 shift slow (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.123
+     - :doc:`020_middle_channel`

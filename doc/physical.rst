@@ -370,18 +370,15 @@ Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed b
 
 The placer's timing mode is off. With it on, global placement aborted in the timer's required-time search (an assertion in ``RequiredCmp::requiredsSave``, run fpA of record 016), so timing is repaired after placement instead.
 
-The ECO stage (``make core-eco``) runs on the routed database in four sessions of its own. It is not part of ``make core-final``, because on run 017 its detailed route stalled at 1,909 violations after eight iterations, so the database that goes to sign-off is the flow's own routed one.
+The ECO stage (``make core-eco``) runs on the routed and filled database in five sessions of its own, and ``make core-final`` finishes the database that it writes.
 
-Its sessions are:
-
-- ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. Extraction rewrites every wire in memory and drops the router's patches, so this session never writes a database.
-- ``flow/eco.tcl`` reads the routed database and those SPEFs and the project's SDC, takes out the delay cells that hold repair had put into the ``clk_half`` divider net, repairs slew, capacitance and fanout, then setup and hold, and legalizes only the cells that the repairs added, resized, rewired or removed, with every other cell locked. Every net of those cells loses its wires and keeps its guides. A net that the repairs made takes the guides of the old net that its buffers split. It writes ``5_4_eco_repaired.odb``.
-- ``flow/eco_route.tcl`` rewrites the wires whose last segment turns and ends in a point with an extension, which the detailed router misreads as a diagonal (DRT-1010), joins the new cells to the supplies, runs the detailed router until it is clean, then one round of antenna diodes and the router again, places the fill cells and writes ``5_route.odb``.
+- ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
+- ``flow/eco_shift.tcl`` repairs hold on the shift constraints alone with those parasitics. It adds delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split.
+- ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), then setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
+- ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks in ``5_route_eco.txt``.
 
-The detailed router keeps the wires of a net that keeps the guides it was routed in. A new global route of the changed nets alone gave them guides through space that the kept wires fill (7,031 overflows), so new nets take their parents' guides instead. Record 014 gives the trials.
-
-
+On run 018's routed core, on 4 threads in 41 minutes, it took func hold from -0.30 ns to +0.014 ns, shift hold from -1.53 ns to +0.014 ns, setup from 628 to 17 failing endpoints and the pins over 0.75 ns from 1,145 to 160, with no routing or antenna violation left (own extraction, timed a corner a session). A ``-max_wire_length`` of 600 um on ``repair_design`` there put in 1,353 buffers and still had an antenna violation after three rounds of diodes, so the stage leaves it out.
 
 Fill
 ----

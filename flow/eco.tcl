@@ -1,38 +1,38 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-
+load_design 5_4_eco_shift.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The project's SDC is read again over the flow's copy, so that the repairs
-# see the port budgets as they stand now.
+# The project's SDC is read again over the flow's copy, so that the port
+# budgets follow the routed tree.
 set ::clock_tree_built 1
 source $::env(LEATHERBACK_SDC)
-# scan_en free, as in the flow's own repair
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# With both corners loaded the forwarded transmit clocks take the slow
+# corner's latency at the fast one, as in flow/post_cts.tcl, so their hold is
+# left to sign-off.
+set_false_path -hold -to [get_ports {txa_data[*] txa_valid txa_start txb_data[*] txb_valid txb_start}]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed wires were extracted in a session of their own
-# (flow/eco_extract.tcl), since extraction rewrites every wire in memory and
-# drops the router's patches. Nets that the repairs create or change are
-# estimated from their placement.
+# The routed nets take the extracted parasitics of flow/eco_extract.tcl. The
+# placement estimate stays in force for every net that the repairs create or
+# change. The nets that the shift-mode hold cells split are annotated only in
+# part (STA-1651).
+remove_fillers
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-remove_fillers
+report_check_types -max_slew -max_capacitance -violators
 
 # CONNECTION SNAPSHOT
 # Every cell's master and nets are kept, so that the cells that the repairs
-# add, resize, rewire or remove are found afterwards. Only those move, and
-# only their nets lose their wires.
+# add, resize, rewire or remove are found afterwards.
 proc connections {inst} {
   set names [list [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
@@ -46,62 +46,46 @@ set snapshot [dict create]
 foreach inst [$block getInsts] {
   dict set snapshot [$inst getName] [connections $inst]
 }
-set old_nets [dict create]
-foreach net [$block getNets] {
-  dict set old_nets [$net getName] 1
-}
-
-# CLK_HALF LATENCY
-# Hold repair before the divider net was dont_touch put delay cells between
-# the divider and its clock gate, which made clk_half 0.8 ns late against the
-# transmit FIFO entries. They come out first.
-set clock_delay_cells {}
-set divider_net [[[$block findInst u_clocks.half_phase\$_DFF_PN0_] findITerm Q] getNet]
-set queue [list $divider_net]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match hold* [$inst getName]]} continue
-    lappend clock_delay_cells [$inst getName]
-    lappend queue [[$inst findITerm X] getNet]
-  }
-}
-if {[llength $clock_delay_cells]} {
-  puts "ECO: delay cells taken out of clk_half: $clock_delay_cells"
-  remove_buffers {*}$clock_delay_cells
-}
 
 # REPAIR
 source [file join [file dirname [info script]] buffer_chains.tcl]
 remove_buffer_chains $block 4
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# test_mode's case analysis hides its net from repair, as in flow/post_cts.tcl.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+
+repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin 0.05
+repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # LEGALIZATION
-set changed_insts {}
+# Only new and resized cells move. Every other cell is locked around the
+# detailed placer and placed again after it, and the nets of every cell that
+# was added, resized, rewired or removed are routed again.
 set dirty_names [dict create]
+set locked {}
+set moving 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [connections $inst]
+  set before {}
   if {[dict exists $snapshot $name]} {
     set before [dict get $snapshot $name]
     dict unset snapshot $name
-    if {$before eq $now} {
-      if {![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
-      }
-      continue
-    }
-    foreach pair [lrange $before 1 end] {
+  }
+  if {$before ne $now} {
+    foreach pair [concat [lrange $before 1 end] [lrange $now 1 end]] {
       dict set dirty_names [lindex [split $pair =] 1] 1
     }
   }
-  lappend changed_insts $inst
-  foreach pair [lrange $now 1 end] {
-    dict set dirty_names [lindex [split $pair =] 1] 1
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex $before 0] eq [lindex $now 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr moving
   }
 }
 # What is left in the snapshot was removed.
@@ -110,88 +94,29 @@ dict for {name before} $snapshot {
     dict set dirty_names [lindex [split $pair =] 1] 1
   }
 }
-puts "ECO: [dict size $snapshot] cells removed"
+utl::info FLW 752 "$moving new or resized cells to legalize, [dict size $snapshot] removed."
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
-puts "ECO: [llength $changed_insts] new, resized or rewired cells"
 
-# CHANGED NETS
-# Every net of a new, resized, rewired or removed cell loses its wires.
-set dirty_nets [dict create]
+# REROUTE
+# The changed nets lose their wires, and the global router lays every net
+# without wires around the kept ones, whose nets keep their guides.
+# Incremental global routing broke on this database, with an edge usage that
+# wrapped below zero (GRT-0228) or with GRT-0703 inside the repairs.
+set dirty_count 0
 foreach name [dict keys $dirty_names] {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set dirty_nets $name $net
-  }
+  if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr dirty_count
 }
+utl::info FLW 753 "Wires of $dirty_count changed nets destroyed."
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-foreach net [dict values $dirty_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $dirty_nets] nets to reroute"
-
-
-# GUIDES OF THE NEW NETS
-# The detailed router keeps a net's wires where the net keeps the guides that
-# it was routed in, and lays a changed net again inside its old guides. A net
-# that the repairs made takes the guides of the old net that its buffers
-# split, since the resizer places them along that net. A global route of the
-# changed nets gave them guides through space that the kept wires already
-# fill (7,031 overflows).
-proc parent_net {net old_nets} {
-  set seen [dict create [$net getName] 1]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      foreach other [[$iterm getInst] getITerms] {
-        set next [$other getNet]
-        if {$next eq "NULL" || [$next isSpecial]} continue
-        set name [$next getName]
-        if {[dict exists $seen $name]} continue
-        dict set seen $name 1
-        if {[dict exists $old_nets $name] && [llength [$next getGuides]]} {
-          return $next
-        }
-        lappend queue $next
-      }
-    }
-    if {[dict size $seen] > 200} break
-  }
-  return NULL
-}
-
-set new_nets 0
-foreach net [dict values $dirty_nets] {
-  if {[dict exists $old_nets [$net getName]]} continue
-  set parent [parent_net $net $old_nets]
-  if {$parent eq "NULL"} {
-    utl::error FLW 748 "No old net to take guides from for [$net getName]."
-  }
-  $net clearGuides
-  foreach guide [$parent getGuides] {
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    $copy setIsJumper [$guide isJumper]
-  }
-  incr new_nets
-}
-puts "ECO: $new_nets new nets take their guides from the nets they split"
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 write_sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc
-
-set summary [open $::env(RESULTS_DIR)/5_4_eco.txt w]
-puts $summary "new, resized or rewired cells [llength $changed_insts]"
-puts $summary "removed cells [dict size $snapshot]"
-puts $summary "nets to reroute [dict size $dirty_nets]"
-puts $summary "new nets [set new_nets]"
-close $summary

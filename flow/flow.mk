@@ -57,23 +57,27 @@ core-route: core-cts
 	$(CORE_FLOW) route NUM_CORES=$(ROUTE_CORES)
 	$(STAMPS) save core route
 
-# The ECO stage extracts 5_3_fillcell.odb, repairs it into 5_4_eco_repaired.odb,
-# routes the changed nets into 5_route.odb and extracts that again into
-# 5_route_eco.txt, each step in a session of its own. It is not part of
-# core-final: on run 017 its detailed route stalled at 1,909 violations, so the
-# signed-off database is the flow's own routed one.
+# The ECO stage runs on the routed core in sessions of its own. It extracts
+# 5_3_fillcell.odb, repairs hold in test mode on the shift constraints, then
+# slew, setup and hold in func, routes the changed nets into 5_route.odb and
+# extracts that again into 5_route_eco.txt. It is kept, like a stage of the
+# flow, while its inputs are unchanged in content.
 CORE_ECO = $(CORE_FLOW) run NUM_CORES=$(ROUTE_CORES)
 .PHONY: core-eco
 
-core-eco:
-	ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
-	  $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(CORE_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
-	  $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
+core-eco: core-route
+	$(STAMPS) restore core
+	if ! $(STAMPS) check core eco; then \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
+	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+	  ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
+	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; fi
+	$(STAMPS) save core eco
 
-core-final: core-route
+core-final: core-eco
 	$(STAMPS) restore core
 	$(CORE_FLOW) finish
 	$(STAMPS) save core final

@@ -3,7 +3,8 @@
 
 Make compares dates, but a new checkout gives every file a new date. Each
 stage's inputs are hashed by content when make has finished it (save, up to
-the stage named). Before a run (restore), the results of every stage whose
+the stage named). check exits with 0 only if every stage up to the one named
+is kept. Before a run (restore), the results of every stage whose
 inputs still hash the same are touched in stage order, so that make starts at
 the first stage whose inputs changed in content.
 """
@@ -32,6 +33,8 @@ LEVELS = {
              ["flow/sram_clock_park.tcl", "flow/buffer_chains.tcl", "flow/clock_taps.tcl", "flow/post_cts.tcl",
               "flow/shift_hold.tcl", "flow/cts_chains.tcl", "constraints/core_shift.sdc"], ["CLOCK TREE"]),
             ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl"], ["ROUTING"]),
+            ("eco", ["5_4_eco", "5_5_eco", "5_route"],
+             ["flow/eco_extract.tcl", "flow/eco_shift.tcl", "flow/eco.tcl", "flow/eco_route.tcl"], []),
             ("final", ["6_"], [], ["FINAL"]),
         ],
     },
@@ -114,9 +117,16 @@ def main():
             if stage == last:
                 return
             continue
+        saved = open(path).read().strip() if os.path.exists(path) else ""
+        if action == "check":
+            # Exit status 0 only if the stage named is kept.
+            if saved != digest or not files:
+                sys.exit(1)
+            if stage == last:
+                sys.exit(0)
+            continue
         if action != "restore":
             sys.exit(f"stamps: unknown action {action}")
-        saved = open(path).read().strip() if os.path.exists(path) else ""
         if saved != digest or not files:
             print(f"stamps: {level} starts again at {stage}")
             return

@@ -237,3 +237,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.123
      - :doc:`020_middle_channel`
+   * - repeater taps and the ECO stage (run 021)
+     - 4
+     - routed, ECO stage, finished, filled and through the core's sign-off
+     - +0.277 (sign-off, func)
+     - 0.0
+     - +0.070 func fast, +0.249 func slow; +0.070 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.132
+     - :doc:`021_repeater_taps_eco`

@@ -5,13 +5,13 @@ leatherback_core,bench_steady_start_ns,105258
 leatherback_core,cell_area_um2,1.11125e+06
 leatherback_core,core_area_um2,3.82196e+06
 leatherback_core,die_area_um2,3.91111e+06
-leatherback_core,excepted_endpoints,10776
+leatherback_core,excepted_endpoints,10472
 leatherback_core,exceptions,12
-leatherback_core,hold_slack_ns,-1.44447
+leatherback_core,hold_slack_ns,0.070491
 leatherback_core,max_delays_ns,83.333
 leatherback_core,period_ns,8.333
 leatherback_core,power_mw,66.4792
-leatherback_core,setup_slack_ns,-0.974373
+leatherback_core,setup_slack_ns,0.277407
 leatherback_core,synth_cells,52380
 leatherback_core,timed_endpoints,51148
-leatherback_core,wire_length_um,4.82178e+06
+leatherback_core,wire_length_um,4.6817e+06

@@ -78,4 +78,53 @@ Timing now passes at every corner in both modes, so the pending row for the core
 
 The project's clock-slew script reads 39 clock-network pins over the 0.20 ns clock-path limit at the slow corner before the ECO stage (worst 0.79 ns, at the same repeater), against 80 in run 018 (worst 1.29 ns). The others are the inputs of the tree's wire buffers, which the clock net repair after the tree places on long branches.
 
-Not run: trial of a repair for the four slew pins, which needs the estimate to follow the routed path round the tables.
+The chip around run 021
+-----------------------
+
+``make core-views`` wrote the core's abstract and its three timing views from sign-off's SPEF, one corner a session, and ``make chip-seal`` laid out, sealed and filled the chip around it. The chip's sign-off (10 jobs, 16 minutes) passed 29 checks: timing in both modes at every corner (setup +3.45 ns, hold +0.616 ns on the core's views), electrical, drc (0 markers, the core in a black box after its own pass), lvs (23 of 23), antennas, routing, the grid and IR drop (0.31%), the bench, coverage, mutants (93.3%) and the gate-level bench. It failed ``record``, since ``runs/signoff.csv`` had no row for the chip yet, and ``levels``, because the core's own run fails.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing`` (both netlists, both levels' SPEF)
+     - pass: func setup +0.149 ns slow, hold +0.219 ns slow and +0.035 ns fast; shift setup +4.609 ns, hold +0.219 ns slow and +0.035 ns fast
+   * - ``make board-sheet``
+     - every interface margin positive; smallest 0.49 ns host input hold, 0.69 ns ``spi_cs_n`` hold, 0.95 ns receive hold
+   * - ``make clock-slew``
+     - fail: 39 clock-network pins over 0.20 ns at the slow corner, 13 at typical, 12 at fast (worst 0.787 ns)
+   * - ``make check-floorplan-final``, ``scan-shift``, ``first-word``, ``reset-x``
+     - pass (channel 90.5 um with no cell, chains of 1,005 and 1,006 flops, 538 lockup latches, first word in 6 cycles)
+   * - ``make chip-tm2``, ``pad-list``
+     - pass (0 TM2.bR violations, 78 pads in ring order)
+
+.. image:: 021_chip.png
+   :width: 600
+
+The assembled chip around run 021.
+
+Trial 022: sizing on the extracted slew
+---------------------------------------
+
+Trial 022 ran the ECO stage again on run 021's routed database with one more step in ``flow/eco.tcl`` (a copy outside the repository). After ``repair_design`` it read ``report_check_types -max_slew -violators`` on the extracted parasitics and sized every buffer that drives a pin over its limit up to ``sg13g2_buf_16``. Read on run 021's layout, that took the link table's ``A_DIN[0]`` from 0.878 to 0.579 ns. The step sized four buffers (``FLW-0755``), and the report listed no clock-path pin, so the 39 clock-network pins over 0.20 ns were not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (core sign-off)
+     - run 021
+     - trial 022
+   * - pins over their transition limit
+     - 4 slow, 1 typical, 1 fast
+     - 0
+   * - hold, func slow, typical, fast
+     - +0.249, +0.142, +0.070 ns
+     - -0.093 ns (3 endpoints), -0.147 ns (8), -0.166 ns (9)
+   * - hold, shift fast
+     - +0.070 ns
+     - -0.166 ns (11)
+
+Every new hold miss runs between entries of the host output's crossing FIFO (``u_host_out.u_fifo.g_entry[6].word[19]`` to ``g_entry[3].word[19]``, a scan path). One of the sized buffers was the tap repeater ``gate_clk_tap_6_repeater_2``, which feeds the clock gate of entry 6 of that FIFO, so entry 6 was clocked earlier, and the hold repair of the same session did not see it, since the resized net is estimated from placement while its neighbours keep their extracted figures. The trial's sign-off was stopped after timing and electrical, and the step was not taken into the flow. A next attempt should size only drivers of data nets, or read the clock arrivals again before the hold repair.

@@ -2,56 +2,56 @@
 
 Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a full chip in IHP SG13G2. It sits between a two-channel proximity radio and the payload's downlink controller and buffers CCSDS Proximity-1 Version-3 transfer frames (up to 1,024 bytes, CRC-32) for up to four surface sessions in both directions. Sequence-controlled forward frames are held in the buffer until the surface acknowledges them, and go-back-N resends them from there. The core runs at 120 MHz with eight two-port 512x32 SRAM banks, two 256x32 table SRAMs and 78 pads in a CQFP-80 package.
 
-![The assembled chip around core run 018](runs/018_chip.png)
+![The assembled chip around core run 021](runs/021_chip.png)
 
-The design is **not signed off**. Run 018 (record 018) takes the current RTL from placement to a routed and filled core, and the chip around it, through both levels' sign-off. The core routes in one hour with no global-route overflow and no detailed-routing or antenna violation, and passes lvs, equivalence, crossings, the gate-level bench and its mutant draw. With the core's own metal fill (flow of commit `7a5b776`), the core's drc and lvs pass on one GDS, and the chip's lvs passes all 24 items and its density deck gives no marker. The chip meets every interface budget of the specification in flat timing of both levels' netlists and parasitics. The core still misses setup by 0.97 ns, func hold by 0.30 ns, shift hold by 1.45 ns and the 0.75 ns slew limit on 1,065 pins. Run 019 (record 019) fitted the flow's wire estimates to sign-off's extraction and found the cause of most of the setup gap: the clock tree's trunk and the wires between the core's two halves are routed round the central macro block. It stopped at global routing. Every miss stands in [signoff/pending](signoff/pending) with its figure. Release 1.0 ([doc/release.rst](doc/release.rst)) hands off the databases of run 018 as they stand.
+The design is **not signed off**. Run 021 (record 021) takes the current RTL from synthesis to a routed core, through the ECO stage, and the chip around it, through both levels' sign-off. Timing passes at every corner in both modes at both levels: the core's setup slack is +0.277 ns and its worst hold slack +0.070 ns, and flat timing of both netlists with both levels' extracted parasitics meets every interface budget of the specification with positive margin (board timing sheet). Routing, antennas, drc, lvs, equivalence, IR drop and the gate-level bench pass at both levels. The core's sign-off still fails on four pins over their transition limits and on its mutant draw (25 of 30, where the five survivors change no pin), so the chip's check of the levels below it fails too, and 39 clock-network pins stay over the 0.20 ns clock-path limit (own check). Every miss stands in [signoff/pending](signoff/pending) with its figure. Release 1.0 ([doc/release.rst](doc/release.rst)) hands off the databases of run 021 as they stand.
 
 ## RTL freeze
 
-The RTL is frozen as of this pass. From now on an RTL change needs a reason from a report, a review or a failing test. Since the freeze the bank grants have been registered, for the core sign-off's setup report of run 012 (design review R20). The outline that the freeze fixes comes from the synthesis of the frozen RTL (run 010): 52.0% starting utilization of standard cells and macros over the core partition's core area gives a core partition of 2,287.2 x 1,710 um, and the pad ring's minimum is 2,800 x 2,160 um, so utilization sets the die at 2,987.2 x 2,410 um.
+The RTL is frozen as of this pass. From now on an RTL change needs a reason from a report, a review or a failing test. Since the freeze the bank grants have been registered, for the core sign-off's setup report of run 012 (design review R20), and each stream's soft reset level has a register of its own, for run 018's setup report (design review R29 and R30, record 020). The outline that the freeze fixes comes from the synthesis of the frozen RTL (run 010): 52.0% starting utilization of standard cells and macros over the core partition's core area gives a core partition of 2,287.2 x 1,710 um, and the pad ring's minimum is 2,800 x 2,160 um, so utilization sets the die at 2,987.2 x 2,410 um.
 
 ## Targets
 
-Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics. Run 018 was built with the flow of commit `291b40c`. The sign-off configuration's crossing entries for the transmit outputs and the timing offset of the `clk_half` divider came after its first sign-off run, and the checks that they touch (crossings, clocks) were run again on the same layout.
+Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics. Run 021 was built with the flow of commit `fa5f40a`, whose stage stamps match the layout (`flow/stamps.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns (120 MHz) at the slow corner | setup -0.974 ns on 434 endpoints (core sign-off) | 018 |
-| hold | at both corners | `func` -0.264 ns fast, -0.301 ns slow; `shift` -1.445 ns slow, -0.747 ns fast (core sign-off) | 018 |
-| slew | 0.75 ns | 1,065 pins over at the slow corner, worst 2.21 ns; no capacitance miss; register clock pins within 150 ps at typical | 018 |
-| clock-path slew | 0.20 ns (constraints) | 80 of 14,741 clock-network pins over at the slow corner, all at tap and wire buffer inputs (`make clock-slew`) | 018 |
-| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 0.974 to 1.383 ns (after the clock tree, placement parasitics) | 018 |
-| starting utilization | 52% | 52.0% (63.2% placed and routed, fill cells not counted) | 018 |
+| core clock | 8.333 ns (120 MHz) at the slow corner | setup +0.277 ns (core sign-off), +0.149 ns in flat timing | 021 |
+| hold | at both corners | `func` +0.070 ns fast, +0.249 ns slow; `shift` +0.070 ns fast, +0.249 ns slow (core sign-off); chip +0.616 ns | 021 |
+| slew | 0.75 ns, and each pin's own limit | 4 pins over at the slow corner (worst the link table's `A_DIN[0]`, 0.878 ns against the SRAM's 0.595 ns), 1 at typical and fast; no capacitance miss; register clock pins 86 ps at typical | 021 |
+| clock-path slew | 0.20 ns (constraints) | 39 of 14,772 clock-network pins over at the slow corner, worst 0.787 ns (`make clock-slew`) | 021 |
+| SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 1.144 to 1.238 ns (after the clock tree, placement parasitics) | 021 |
+| starting utilization | 52% | 52.0% (63.7% placed and routed, fill cells not counted) | 021 |
 | die | larger of 52% and the pad ring | 2,987.2 x 2,410 um (ring minimum 2,800 x 2,160) | 010 |
-| cells | about 31,000 | 41,236 logic cells at 4 sessions | 001 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 018 |
-| throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 018 |
-| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches; passes again in run 018 | 014 |
-| mutants | 85% of 30, 70% of 20 in control | core's draw 26 of 30 (87%) in the sign-off run, 25 of 30 (83%) in the release run's draw (survivor `egress_stream.sv:124`); chip's draw 90% and 90% | 018, 014 |
-| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.42 ns, hold margin 0.39 ns (board sheet) | 018 |
-| host outputs | 8.0 ns into 10 pF | smallest margin 2.39 ns | 018 |
-| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.55 ns (hold, `rxb_data`) | 018 |
-| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.70 ns, hold margin 1.71 ns | 018 |
-| SPI | 45% each way | smallest margin 0.47 ns (`spi_mosi` hold, fast) | 018 |
-| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,004 to 1,005 flops each, 684 lockup latches, all shift through (`make scan-shift`) | 018 |
+| cells | about 31,000 | 41,198 logic cells at 4 sessions (core sign-off) | 021 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 021 |
+| throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 021 |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches | 021 |
+| mutants | 85% of 30, 70% of 20 in control | core's draw 25 of 30 (83.3%), 20 of 20 in control; chip's draw 93.3% and 90% | 021 |
+| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.36 ns, hold margin 0.49 ns (board sheet) | 021 |
+| host outputs | 8.0 ns into 10 pF | smallest margin 2.36 ns | 021 |
+| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.95 ns (hold, `rxb_data`, fast) | 021 |
+| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.43 ns, hold margin 1.83 ns | 021 |
+| SPI | 45% each way | smallest margin 0.69 ns (`spi_cs_n` hold, fast) | 021 |
+| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, 538 lockup latches, all shift through (`make scan-shift`) | 021 |
 | reset | no control output unknown after reset | passes (`make reset-x`, on the RTL) | current RTL |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 018 |
-| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 018 |
-| IR drop | 3% (chip 1.0%, core 2.0%) | passes at both levels (sign-off `ir`) | 018 |
-| routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 018 |
-| LVS | clean | core passes (11 of 11); chip passes (24 of 24), with the core's metal fill | 018 |
-| DRC | clean | core: back end, front end and wells pass with the core's metal fill, and a drc with all of the kit's extra rule sets passed on run 018 before its metal fill (2 h 48 min; left out of the configuration since, as at a release); chip around run 018 with the core's metal fill: passes, 0 markers (863 rules and density, the core in a black box after its own pass) | 018, 017 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 021 |
+| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 021 |
+| IR drop | 3% (chip 1.0%, core 2.0%) | core 0.13%, chip 0.31% (sign-off `ir`) | 021 |
+| routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 021 |
+| LVS | clean | core passes (11 of 11), chip passes (23 of 23) | 021 |
+| DRC | clean | core and chip pass with both metal fills (the chip with the core in a black box after its own pass); a drc with all of the kit's extra rule sets passed on run 018's core (2 h 48 min), and the configuration leaves them out since, as a release does | 021, 018 |
 
 ## Open items
 
-- Setup: the worst paths run from the port enables in `u_clocks` through the ingress and egress control to the link and descriptor tables' access registers (-0.97 ns in run 018). Run 019 showed that the flow's own estimates read these paths 1 ns too well, because routes round the central macro block were not in them. With fitted figures the repair sees them, and global routing of run 019 then read -3.93 ns: the tree's root and its first trunk stand in the 12.7 um slit between banks 6 and 7 and the tables, and the trunk to the northern half is routed round the block (1.0 ns late). A floorplan trial with a 90 um channel there (trial c2, record 019) cut the setup miss after the tree from -0.96 to -0.12 ns, but global routing then overflowed at the tables' west edge (169) and still read -3.55 ns. A register stage for the enables beside their consumers remains the RTL step, with this report as its reason.
-- Hold: in run 018 the clock-gate taps put a few gated branches early after routing (-0.30 ns) and shift-mode capture paths between domains missed by 1.45 ns. The flow now repairs shift-mode hold after the tree (run 019: -1.28 to +0.05 ns), which no routed run has yet carried to sign-off.
-- Slew: run 018's worst, the cloned `clk_half` test mux's select on `test_mode` (2.21 ns), and the eight chain heads without a port buffer are repaired in the flow since run 019, not yet through a routed run. About a thousand pins between 0.75 and 1.0 ns came from estimates that read low, which the fitted figures correct.
-- Clock-path slew: the tap buffers stand beside their sinks, far from the tree net that feeds them, so their inputs see up to 1.29 ns.
+- Slew: four pins of run 021 stay over their limits. The link table's `A_DIN[0]` is driven from a buffer north of the descriptor table and its net runs round both tables, which the repair's placement estimate does not see. A tap repeater that legalization moved out of bank 6 stands 480 um from the one before it. Sizing the drivers up on the extracted parasitics cleared all four in trial 022 (record 021) but put the host output FIFO's entry 6 early and broke hold by 0.17 ns, so it is not in the flow.
+- Clock-path slew: 39 clock-network pins over 0.20 ns at the slow corner in run 021 (80 in run 018), at tap repeaters and the wire buffers of the clock net repair after the tree.
+- Mutants: the core's draw catches 25 of 30. The five survivors change no pin while `test_mode` is low or are equivalent (verification note), so the bench cannot catch them on this draw, and the bar of 85% is missed.
+- The chip's `levels` check fails while the core's sign-off does.
 - The kit's `RM_IHPSG13_1P_256x32_c2_bm_bist` has 1,024 Metal1 pin boxes 1 nm off the 5 nm grid (cell `RM_IHPSG13_1P_BLDRV`, 128 a macro), which the back-end deck marks as `metal1_pin_Offgrid` when it reads the core flat. The core's sign-off keeps the kit's SRAMs in a black box and the chip's keeps the core in one once the core has passed, so no sign-off judges those boxes.
 - Metal fill: extraction does not see the core's fill, so sign-off's timing leaves out the coupling that it adds.
-- Mutants: the sign-off run's draw of the core catches 26 of 30, but the release run drew `egress_stream.sv:124` (the host output's `frame_cut_q` never reset) as well and caught 25 of 30. That survivor is listed with its reason in the verification note.
 - The placer's timing mode aborts in the timer (record 016), so placement is not timing-driven.
+- `make signoff` has not been run from a clean checkout in one piece. Run 021's parts were run one after another on the same layout (record 021).
 
 ## Use
 

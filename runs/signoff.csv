@@ -1,4 +1,21 @@
 name,figure,value
+leatherback_chip,bench_rate_pct,100
+leatherback_chip,bench_steady_end_ns,305277
+leatherback_chip,bench_steady_start_ns,105258
+leatherback_chip,cell_area_um2,0
+leatherback_chip,core_area_um2,3.92593e+06
+leatherback_chip,die_area_um2,7.19915e+06
+leatherback_chip,excepted_endpoints,42
+leatherback_chip,exceptions,11
+leatherback_chip,hold_slack_ns,0.615676
+leatherback_chip,max_delays_ns,75
+leatherback_chip,multicycles,3
+leatherback_chip,period_ns,8.333
+leatherback_chip,power_mw,99.7545
+leatherback_chip,setup_slack_ns,3.45095
+leatherback_chip,synth_cells,62
+leatherback_chip,timed_endpoints,112
+leatherback_chip,wire_length_um,17619.6
 leatherback_core,bench_rate_pct,100
 leatherback_core,bench_steady_end_ns,305277
 leatherback_core,bench_steady_start_ns,105258

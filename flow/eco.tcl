@@ -57,6 +57,33 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 
+# EXTRACTED SLEW
+# repair_design rebuffers on the placement estimate, which does not see a
+# routed net that goes round a macro (run 021: 0.878 ns at a link table data
+# input). A buffer that drives a data pin still over its limit on the
+# extracted parasitics is sized up to sg13g2_buf_16. Clock buffers are left
+# alone, because sizing a tap repeater in trial 022 clocked a FIFO entry early
+# and broke hold by 0.17 ns.
+set slew_report $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set sized [dict create]
+set handle [open $slew_report]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq "" || [sta::is_clock $driver]} continue
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} continue
+  if {[dict exists $sized [get_full_name $inst]]} continue
+  replace_cell $inst sg13g2_buf_16
+  dict set sized [get_full_name $inst] $master
+}
+close $handle
+utl::info FLW 755 "[dict size $sized] buffers sized up for the slew on their extracted nets."
+
 repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin 0.05
 repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -374,7 +374,7 @@ The ECO stage (``make core-eco``) runs on the routed and filled database in five
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
 - ``flow/eco_shift.tcl`` repairs hold on the shift constraints alone with those parasitics. It adds delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split.
-- ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), then setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
+- ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks in ``5_route_eco.txt``.
 

@@ -247,3 +247,23 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.132
      - :doc:`021_repeater_taps_eco`
+   * - ECO sizing of every buffer over its extracted slew, clock buffers too (trial 022, on run 021's routed core)
+     - 4
+     - ECO stage and the core's timing and electrical sign-off; stopped there
+     - met (sign-off, func)
+     - 
+     - -0.166 func fast, -0.093 func slow (sign-off)
+     - 0
+     - 
+     - 
+     - :doc:`021_repeater_taps_eco`
+   * - ECO sizing of data buffers over their extracted slew (run 023, on run 021's routed core)
+     - 4
+     - ECO stage, finished, filled and through both levels' sign-off
+     - +0.275 (sign-off, func)
+     - 0.0
+     - +0.070 func fast, +0.248 func slow; +0.070 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.132
+     - :doc:`023_eco_data_sizing`

@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip around core run 021](runs/021_chip.png)
 
-The design is **not signed off**. Run 021 (record 021) takes the current RTL from synthesis to a routed core, through the ECO stage, and the chip around it, through both levels' sign-off. Timing passes at every corner in both modes at both levels: the core's setup slack is +0.277 ns and its worst hold slack +0.070 ns, and flat timing of both netlists with both levels' extracted parasitics meets every interface budget of the specification with positive margin (board timing sheet). Routing, antennas, drc, lvs, equivalence, IR drop and the gate-level bench pass at both levels. The core's sign-off still fails on four pins over their transition limits and on its mutant draw (25 of 30, where the five survivors change no pin), so the chip's check of the levels below it fails too, and 39 clock-network pins stay over the 0.20 ns clock-path limit (own check). Every miss stands in [signoff/pending](signoff/pending) with its figure. Release 1.0 ([doc/release.rst](doc/release.rst)) hands off the databases of run 021 as they stand.
+The design is **not signed off**. Run 021 (records 020 and 021) takes the current RTL from the synthesis and placement of run 020b to a routed core and the chip around it, and run 023 (record 023) repeats the ECO stage on that routed core with a sizing step for slew. Timing passes at every corner in both modes at both levels: the core's setup slack is +0.275 ns and its worst hold slack +0.070 ns, and flat timing of both netlists with both levels' extracted parasitics meets every interface budget of the specification with positive margin (board timing sheet). Routing, antennas, drc, lvs, equivalence, IR drop and the gate-level bench pass at both levels. The core's sign-off still misses one pin over its transition limit (a clock-tree repeater, 0.785 ns) and its mutant bar (25 of 30, where the five survivors change no pin), so the chip's check of the levels below it fails too, and 39 clock-network pins stay over the 0.20 ns clock-path limit (own check). Every miss stands in [signoff/pending](signoff/pending) with its figure. Release 1.0 ([doc/release.rst](doc/release.rst)) hands off the databases of run 023 as they stand.
 
 ## RTL freeze
 
@@ -12,46 +12,46 @@ The RTL is frozen as of this pass. From now on an RTL change needs a reason from
 
 ## Targets
 
-Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics. Run 021 was built with the flow of commit `fa5f40a`, whose stage stamps match the layout (`flow/stamps.py`).
+Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics. Run 023 was built with the flow of commit `44e912c`, whose stage stamps match the layout (`flow/stamps.py`); run 021 with that of `fa5f40a`, which differs in the ECO stage's sizing step only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns (120 MHz) at the slow corner | setup +0.277 ns (core sign-off), +0.149 ns in flat timing | 021 |
-| hold | at both corners | `func` +0.070 ns fast, +0.249 ns slow; `shift` +0.070 ns fast, +0.249 ns slow (core sign-off); chip +0.616 ns | 021 |
-| slew | 0.75 ns, and each pin's own limit | 4 pins over at the slow corner (worst the link table's `A_DIN[0]`, 0.878 ns against the SRAM's 0.595 ns), 1 at typical and fast; no capacitance miss; register clock pins 86 ps at typical | 021 |
-| clock-path slew | 0.20 ns (constraints) | 39 of 14,772 clock-network pins over at the slow corner, worst 0.787 ns (`make clock-slew`) | 021 |
+| core clock | 8.333 ns (120 MHz) at the slow corner | setup +0.275 ns (core sign-off), +0.146 ns in flat timing | 023 |
+| hold | at both corners | `func` +0.070 ns fast, +0.248 ns slow; `shift` +0.070 ns fast, +0.248 ns slow (core sign-off); +0.034 ns in flat timing | 023 |
+| slew | 0.75 ns, and each pin's own limit | 1 pin over at the slow corner (a clock-tree repeater's input, 0.785 ns), none at typical and fast (4, 1 and 1 in run 021); no capacitance miss; register clock pins 86 ps at typical | 023 |
+| clock-path slew | 0.20 ns (constraints) | 39 of 14,772 clock-network pins over at the slow corner, worst 0.787 ns (`make clock-slew`) | 023 |
 | SRAM clock offset | 0.9 to 1.5 ns ahead of the flops | 1.144 to 1.238 ns (after the clock tree, placement parasitics) | 021 |
 | starting utilization | 52% | 52.0% (63.7% placed and routed, fill cells not counted) | 021 |
 | die | larger of 52% and the pad ring | 2,987.2 x 2,410 um (ring minimum 2,800 x 2,160) | 010 |
 | cells | about 31,000 | 41,198 logic cells at 4 sessions (core sign-off) | 021 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 021 |
-| throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 021 |
-| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches | 021 |
-| mutants | 85% of 30, 70% of 20 in control | core's draw 25 of 30 (83.3%), 20 of 20 in control; chip's draw 93.3% and 90% | 021 |
-| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.36 ns, hold margin 0.49 ns (board sheet) | 021 |
-| host outputs | 8.0 ns into 10 pF | smallest margin 2.36 ns | 021 |
-| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.95 ns (hold, `rxb_data`, fast) | 021 |
-| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.43 ns, hold margin 1.83 ns | 021 |
-| SPI | 45% each way | smallest margin 0.69 ns (`spi_cs_n` hold, fast) | 021 |
-| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, 538 lockup latches, all shift through (`make scan-shift`) | 021 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 (`make check-floorplan-final`) | 023 |
+| throughput | `rate_pct` 100 at every port | 100; the bench's 18 items pass on RTL and on the core's final netlist (core sign-off, `bench` and `gatesim`) | 023 |
+| coverage | 90% of lines and branches | 99.73% of lines, 99.39% of branches | 023 |
+| mutants | 85% of 30, 70% of 20 in control | core's draw 25 of 30 (83.3%), 20 of 20 in control; chip's draw 93.3% and 90% | 023, 021 |
+| host inputs | 13.0 ns max, 2.0 ns min | setup margin 5.35 ns, hold margin 0.49 ns (board sheet) | 023 |
+| host outputs | 8.0 ns into 10 pF | smallest margin 2.36 ns | 023 |
+| receive inputs | 9.0 ns max, 1.0 ns min | smallest margin 0.95 ns (hold, `rxb_data`, fast) | 023 |
+| transmit outputs | 7.5 ns against the forwarded clock | setup margin 3.44 ns, hold margin 1.83 ns | 023 |
+| SPI | 45% each way | smallest margin 0.69 ns (`spi_cs_n` hold, fast) | 023 |
+| scan chains | eight, `host_fwd_data[i]` to `host_ret_data[i]` | 1,005 to 1,006 flops each, 538 lockup latches, all shift through (`make scan-shift`) | 023 |
 | reset | no control output unknown after reset | passes (`make reset-x`, on the RTL) | current RTL |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 021 |
-| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 021 |
-| IR drop | 3% (chip 1.0%, core 2.0%) | core 0.13%, chip 0.31% (sign-off `ir`) | 021 |
-| routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 021 |
-| LVS | clean | core passes (11 of 11), chip passes (23 of 23) | 021 |
-| DRC | clean | core and chip pass with both metal fills (the chip with the core in a black box after its own pass); a drc with all of the kit's extra rule sets passed on run 018's core (2 h 48 min), and the configuration leaves them out since, as a release does | 021, 018 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation on the assembled chip (`make chip-tm2`) | 023 |
+| pad ring | 78 pads in ring order | passes (`make pad-list`, [doc/pads.rst](doc/pads.rst)) | 023 |
+| IR drop | 3% (chip 1.0%, core 2.0%) | core 0.13% (run 023), chip 0.31% (run 021) (sign-off `ir`) | 023, 021 |
+| routing, antennas | clean | core and chip: routing and antennas pass (sign-off) | 023, 021 |
+| LVS | clean | core passes (11 of 11), chip passes (23 of 23) | 023, 021 |
+| DRC | clean | core and chip pass with both metal fills (the chip with the core in a black box after its own pass); a drc with all of the kit's extra rule sets passed on run 018's core (2 h 48 min), and the configuration leaves them out since, as a release does | 023, 021, 018 |
 
 ## Open items
 
-- Slew: four pins of run 021 stay over their limits. The link table's `A_DIN[0]` is driven from a buffer north of the descriptor table and its net runs round both tables, which the repair's placement estimate does not see. A tap repeater that legalization moved out of bank 6 stands 480 um from the one before it. Sizing the drivers up on the extracted parasitics cleared all four in trial 022 (record 021) but put the host output FIFO's entry 6 early and broke hold by 0.17 ns, so it is not in the flow.
+- Slew: one pin of run 023 stays over its limit, the input of a clock-tree repeater (0.785 ns) that the tap step put inside bank 6 and legalization moved 480 um from the repeater before it. The ECO stage sizes data drivers on the extracted slew (run 023 cleared the other three of run 021), but sizing clock buffers too put the host output FIFO's entry 6 early and broke hold by 0.17 ns (trial 022, record 021).
 - Clock-path slew: 39 clock-network pins over 0.20 ns at the slow corner in run 021 (80 in run 018), at tap repeaters and the wire buffers of the clock net repair after the tree.
 - Mutants: the core's draw catches 25 of 30. The five survivors change no pin while `test_mode` is low or are equivalent (verification note), so the bench cannot catch them on this draw, and the bar of 85% is missed.
 - The chip's `levels` check fails while the core's sign-off does.
 - The kit's `RM_IHPSG13_1P_256x32_c2_bm_bist` has 1,024 Metal1 pin boxes 1 nm off the 5 nm grid (cell `RM_IHPSG13_1P_BLDRV`, 128 a macro), which the back-end deck marks as `metal1_pin_Offgrid` when it reads the core flat. The core's sign-off keeps the kit's SRAMs in a black box and the chip's keeps the core in one once the core has passed, so no sign-off judges those boxes.
 - Metal fill: extraction does not see the core's fill, so sign-off's timing leaves out the coupling that it adds.
 - The placer's timing mode aborts in the timer (record 016), so placement is not timing-driven.
-- `make signoff` has not been run from a clean checkout in one piece. Run 021's parts were run one after another on the same layout (record 021).
+- `make signoff` has not been run from a clean checkout in one piece. The parts of runs 021 and 023 were run one after another on the same layouts (records 021 and 023).
 
 ## Use
 

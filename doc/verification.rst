@@ -404,7 +404,7 @@ The bench now starts ``rst_n`` high, so the first reset at 50 ns is a falling ed
 
 The figures of this bench come from ``build/signoff-tbc-gatesim-chip`` (164 s with four jobs) and ``build/signoff-tbc-gatesim-core`` (369 s). The core's check passes. The chip's check still fails on one item, because its open row in the pending list now has no failure under it and must be removed. Its 88 simulations all pass.
 
-The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other.
+The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other. Since the stream reset registers of record 020, every draw (the sign-off runs of runs 020b, 021 and 023 and both release runs) holds the same 30 mutants and catches 25, with the five survivors of the table below that change no pin, so the bar is missed and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

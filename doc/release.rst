@@ -23,7 +23,7 @@ Source
 Sign-off
 --------
 
-The core of run 023 went through a whole ``signoff run`` into ``build/signoff/leatherback_core``, and the chip of run 021 into ``build/signoff/leatherback_chip`` (record 021). ``make signoff`` has not been run from a clean checkout in one piece: its parts (``core-final`` with the ECO stage, ``core-fill``, the core's sign-off, ``core-views``, ``chip-seal``, the chip's sign-off and the own checks) were run one after another on the same layout.
+The core of run 023 went through a whole ``signoff run`` into ``build/signoff/leatherback_core``, the chip of run 021 into ``build/signoff/leatherback_chip`` (record 021), and the chip of run 023 through ``signoff run --release`` only. ``build/views`` holds the views of run 023, the chip's SPEF and netlist taken from that release run. ``make signoff`` has not been run from a clean checkout in one piece: its parts (``core-final`` with the ECO stage, ``core-fill``, the core's sign-off, ``core-views``, ``chip-seal``, the chip's sign-off and the own checks) were run one after another on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The core of run 023 went through a whole ``signoff run`` into ``build/signoff/le
 ``signoff run --release`` was run at each level on run 023's layouts, into ``build/release/NAME``, from a second checkout of commit ``44e912c``'s flow, so its ``lock`` check did not apply there (it passed in the sign-off runs of run 021 from this checkout).
 
 - ``leatherback_core``: SIGNOFF FAIL, 27 checks passed, failed ``electrical`` (the one repeater pin, 0.785 ns) and ``mutants`` (25 of 30, the survivors of the sign-off run). ``record`` passed against ``runs/signoff.csv``.
-- ``leatherback_chip``: the run had not ended when this note was written. Its first 24 checks had passed (timing in both modes at every corner, electrical, antennas, routing, the grid, IR drop, the bench, coverage, mutants and the gate-level bench among them), and drc with the kit's extra rule sets and lvs were still running. Around run 021 both passed (record 021).
+- ``leatherback_chip``: SIGNOFF FAIL, 28 checks passed (timing in both modes at every corner, electrical, drc with the kit's extra rule sets and the core in a black box, lvs 23 of 23, antennas, routing, the grid, IR drop, the bench, coverage, mutants and the gate-level bench), failed ``levels`` (the core's release run fails) and ``record``, because that checkout's ``runs/signoff.csv`` predates the chip's row.
 
 The same runs on run 021's layouts gave SIGNOFF FAIL at the core (28 passed, failed ``mutants`` and ``electrical``) and SIGNOFF FAIL at the chip (30 passed, failed ``levels``).
 

@@ -52,4 +52,4 @@ The chip around run 023
    * - ``make check-floorplan-final``, ``scan-shift``, ``chip-tm2``, ``pad-list``
      - pass
 
-The core's ``signoff run --release`` ended in SIGNOFF FAIL with 27 checks passed, failing ``electrical`` and ``mutants`` as the sign-off run did. The chip's release run had passed its first 24 checks, including timing at every corner and electrical, when this record was written, and its drc and lvs had not ended.
+The core's ``signoff run --release`` ended in SIGNOFF FAIL with 27 checks passed, failing ``electrical`` and ``mutants`` as the sign-off run did. The chip's release run ended in SIGNOFF FAIL with 28 checks passed, drc and lvs among them, and failed ``levels`` and ``record`` (its checkout's ``runs/signoff.csv`` had no chip row yet). A first start of it had read the core flat, since it began before the core's release run had passed drc, and was stopped after 40 minutes in the kit's extra rule sets.

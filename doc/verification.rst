@@ -252,35 +252,42 @@ Four checks of the models run failed on the RTL and were narrowed to what the in
 The other weaknesses we know of:
 
 - The one-bank stage relies on the page allocator's order, and the third-read stage on the depth of the egress read table. If the RTL changes these, both stages still check every frame and page, but may no longer reach the conflict they were built for.
-- Two mutants survive because the note binds no latency for them (see below). A bound on the host input's release after a reset, or on the first host output byte after a grant, would let the bench catch them.
+- Two mutants of the first draw survive because the note binds no latency for them (see below). A bound on the host input's release after a reset, or on the first host output byte after a grant, would let the bench catch them.
+- The current draw misses the bar of 26 by one, and none of its five survivors can be caught at the pins (see *Results*). The one at ``egress_stream.sv:269`` would show only with ``test_mode`` high, where a soft reset leaves the core side of the crossing FIFO running, and the bench keeps ``test_mode`` low because the note gives no function for that mode.
+- In the eleven runs no reset of transmit A or B meets a bank read in flight, so the stream's own drop of a word that returns during a reset is reached only on the host output.
 
 Coverage and mutants
 --------------------
 
-Both figures come from ``signoff run signoff/leatherback_chip.toml --only coverage`` and ``--only mutants`` on the eleven runs of this bench.
+Both figures come from ``signoff run signoff/leatherback_chip.toml --only coverage`` and ``--only mutants`` on the eleven runs of this bench. The first two columns are from the first draw. The last is from ``signoff run signoff/leatherback_chip.toml --only lock,design,bench,coverage --out /var/cache/leatherback/hM/ci-1`` and from the core's draw in ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out /var/cache/leatherback/hM/mutants-1``, which every run since record 020 holds (see *Results*). The branch not reached in clock_reset.sv is the ``test_mode`` arm of the FIFO reset.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - before the new stages
-     - now
+     - after them
+     - current draw
      - bar
    * - lines
      - 99.73 % (1,825 of 1,830)
      - 99.73 %
+     - 99.73 % (1,837 of 1,842)
      - 90 %
    * - branches
      - 99.23 % (648 of 653)
      - 99.39 % (649 of 653)
+     - 99.39 % (653 of 657)
      - 90 %
    * - mutants caught, all modules
      - 26 of 30
      - 27 of 30 (90 %), 28 of 30 (93.3 %) with the registered bank grants
+     - 25 of 30 (83.3 %)
      - 85 %
    * - mutants caught, control logic
      - 16 of 20
      - 18 of 20 (90 %)
+     - 20 of 20 (100 %)
      - 70 %
 
 Every survivor of the first draw was read against the interface note. Three break behaviour that the note binds, and the bench now catches them. Three cannot change any pin under the note's rules, and two change only a latency that the note leaves open.
@@ -404,7 +411,7 @@ The bench now starts ``rst_n`` high, so the first reset at 50 ns is a falling ed
 
 The figures of this bench come from ``build/signoff-tbc-gatesim-chip`` (164 s with four jobs) and ``build/signoff-tbc-gatesim-core`` (369 s). The core's check passes. The chip's check still fails on one item, because its open row in the pending list now has no failure under it and must be removed. Its 88 simulations all pass.
 
-The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other. Since the stream reset registers of record 020, every draw (the sign-off runs of runs 020b, 021 and 023 and both release runs) holds the same 30 mutants and catches 25, with the five survivors of the table below that change no pin, so the bar is missed and stands in ``signoff/pending``.
+The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other. Since the stream reset registers of record 020, every draw (the sign-off runs of runs 020b, 021 and 023 and both release runs) holds the same 30 mutants and catches 25, with the five survivors of the table below that change no pin, so the bar is missed and stands in ``signoff/pending``. The draw was repeated on this bench with ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out /var/cache/leatherback/hM/mutants-1``, which catches 25 of 30 (83.3 %) and all 20 in control, with the same five survivors. Each was read again against the input sequences that the note allows, including a soft reset of one port in mid-frame or in mid-walk, the first cycle after a reset, a chip reset during traffic and random start values of flops that are never reset. None of them can change a pin or hang a run with ``test_mode`` low. A scratch build of the bench with a probe bound into the three egress streams (``/var/cache/leatherback/hM/probe``) saw no word return for transmit A or B in any cycle of their resets in the eleven runs, and one for the host output, in the third cycle of its reset.
 
 .. list-table::
    :header-rows: 1
@@ -456,19 +463,19 @@ These add 0.2 ms of simulated time to the errors run, 0.5 ms to the buffer run a
      - caught by the three-port drop of the errors run: the next frame from receive B reaches the host with a word missing
    * - ``egress_stream.sv:269``
      - ``!soft_reset`` stuck at 1 in transmit B's FIFO write
-     - not caught, no pin can differ with ``test_mode`` low. The core side of the FIFO is in reset in exactly the cycles of the stream's reset, and no read is issued in a reset, so a word that returns during one is dropped by the FIFO itself. With ``test_mode`` high only ``rst_n`` resets flops, and the note gives no behaviour for a soft reset there.
+     - not caught, no pin can differ with ``test_mode`` low. The FIFO's core side is in reset in exactly the cycles of the stream's reset, so the extra write lands only for a word that returns in the last of its 64 cycles, and no read is issued in a reset, while one issued before it returns within a few cycles. With ``test_mode`` high only ``rst_n`` resets flops, and the note gives no behaviour for a soft reset there.
    * - ``queue_free_walk.sv:58``
      - ``left`` never reset
-     - not caught, equivalent: the count is loaded from the frame's descriptor before the walk frees its first page
+     - not caught, equivalent: the walk leaves IDLE only by taking a frame and reaches FREE only after that frame's descriptor has loaded the count, so a value left by a chip reset in mid-walk or a random start is never read
    * - ``sram_table.sv:22``
      - the link table's ``mem_read`` stuck at 1
-     - not caught, equivalent: the macro then also drives the written word on its output during a write, but every client takes table data only in the cycle its own read returns, which a write never occupies
+     - not caught, equivalent: the macro then also drives the written word on its output after a write, but every client takes table data only in the cycle its own read returns, and an access after the read changes the output a cycle later
    * - ``leatherback_core.sv:534``
      - a bit of transmit A's done descriptor stuck at 0 in the direction test of the tracker's cut
-     - not caught, equivalent: transmit A carries only forward frames, whose direction bit is 0
+     - not caught, equivalent: transmit A is granted only from forward queues and its done descriptor is the one read for its own grant, so the bit is already 0 whenever ``done_valid`` is high
    * - ``egress_stream.sv:124``
      - the host output's ``frame_cut_q`` never reset
-     - not caught, equivalent: the flag is loaded at every grant and read only while a frame is active, which only a grant starts
+     - not caught, equivalent: every use of the flag is gated by ``frame_active_q``, which is reset and rises only at a grant, and the grant also loads the flag. A value left by a chip reset during a cut frame, or a random start, is never read
    * - ``queue_table_port.sv:44``
      - ``~seen`` stuck at 1 for the host input's page-link write, which is then acknowledged together with a receive stream's
      - caught by the link-write stage of the buffer run: ``host_ret: session 0 class 1 frame 2c11709f00bf0b0e879cae82..., expected 2c11709f00bf0b0e879cae82...``. Both writes go to one wrong address, and the receive A frame leaves with a page of another chain

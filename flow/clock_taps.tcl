@@ -6,11 +6,8 @@ set block [ord::get_db_block]
 set sram_offset 1.2
 set sram_offset_low 0.9
 set sram_offset_high 1.5
-set ::buffer_cell sg13g2_buf_8
 set ::buffer_delay 0.12            ;# sg13g2_buf_8 into one clock pin or a repeater, slow corner
-set ::wire_delay_per_um 0.0002
-set ::max_fanout 8
-set ::tap_reach 250.0
+set ::clock_blocks [macro_blocks $block $::keep_out]
 
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -51,29 +48,27 @@ proc tree_nets {block} {
 }
 
 # Moves the pins onto the tree net that brings them nearest the arrival, with
-# a buffer of their own beside them. Where the tree buffer lies farther than
-# tap_reach away, repeaters stand on the line between the two, one every
-# tap_reach. In run 018 the long wire hung on the tree net instead and gave
-# the tap buffers' inputs up to 1.29 ns of slew.
+# a buffer of their own beside them. The tree buffer feeds it along a path
+# round the macros, with a repeater at each corner and every tap_reach. In
+# run 023 the repeaters stood on the straight line, and the one that fell
+# inside bank 6 was moved to its edge, 480 um from the one before.
 proc tap {block pins target name} {
-  set box [[lindex $pins 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [iterm_point [lindex $pins 0]] pin_x pin_y
   set best ""
   set best_cost 1e9
   foreach candidate [tree_nets $block] {
     lassign $candidate net net_arrival x y
     if {[llength [$net getITerms]] > $::max_fanout} continue
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set buffers [expr {max(1, int(ceil($distance / $::tap_reach)))}]
+    lassign [clock_path [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin_x $pin_y] points free
+    if {!$free} continue
+    set distance [path_length $points]
+    set buffers [expr {[llength [path_sites $points]] + 1}]
     set arrival [expr {$net_arrival + $buffers * $::buffer_delay + $distance * $::wire_delay_per_um}]
     set cost [expr {abs($arrival - $target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
-      set best_buffers $buffers
-      set feed_x $x
-      set feed_y $y
+      set best_points $points
     }
   }
   if {$best eq ""} { utl::error FLW 743 "No tree net can feed $name." }
@@ -86,24 +81,10 @@ proc tap {block pins target name} {
     lappend load_pins $pin
   }
   estimate_parasitics -placement
-  insert_buffer -buffer_cell $::buffer_cell -load_pins $load_pins \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+  insert_buffer -buffer_cell $::buffer_cell -load_pins $load_pins -location [list $pin_x $pin_y] \
     -buffer_name $name -net_name ${name}_net
-
-  for {set step [expr {$best_buffers - 1}]} {$step > 0} {incr step -1} {
-    set last [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
-    while {[[$last getMaster] getName] eq $::buffer_cell} {
-      set input_net [[$last findITerm A] getNet]
-      if {$input_net eq $best} break
-      set last [[$input_net getFirstOutput] getInst]
-    }
-    set share [expr {double($step) / $best_buffers}]
-    set x [expr {int($feed_x + ($pin_x - $feed_x) * $share)}]
-    set y [expr {int($feed_y + ($pin_y - $feed_y) * $share)}]
-    insert_buffer -buffer_cell $::buffer_cell -load_pins [get_pins "[$last getName]/A"] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${name}_repeater_$step -net_name ${name}_repeater_${step}_net
-  }
+  set tap_input [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+  buffer_path [$tap_input findITerm A] $best_points ${name}_repeater
   estimate_parasitics -placement
 }
 

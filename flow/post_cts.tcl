@@ -60,6 +60,14 @@ foreach inst [$block getInsts] {
 source [file join [file dirname $::env(POST_CTS_TCL)] buffer_chains.tcl]
 remove_buffer_chains [ord::get_db_block] 4
 
+# CLOCK PATHS ROUND THE MACROS
+# The clock net repair puts its buffers on the straight line, inside macros
+# too, so they are legalized before the paths are read.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_paths.tcl]
+detailed_placement
+estimate_parasitics -placement
+detour_clock_nets [ord::get_db_block] clock_detour
+
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
 
 # DATA NET REPAIR

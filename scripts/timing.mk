@@ -59,3 +59,11 @@ PAD_DB ?= $(firstword $(wildcard build/chip/results/ihp-sg13g2/leatherback_chip/
 
 pad-list:
 	PAD_DB=$(PAD_DB) PAD_OUTPUT=doc/pads.rst openroad -no_init -no_splash -threads 2 -exit scripts/pad_list.tcl
+
+# VIEWS AGAINST FLAT TIMING
+# Worst slack of each interface in the chip's sign-off on the core's views
+# and in flat timing, for the integration notes.
+.PHONY: views-table
+
+views-table:
+	tclsh scripts/views_table.tcl doc/views_flat.rst build/signoff/leatherback_chip $(FLAT_DIR)

@@ -157,7 +157,9 @@ The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 bi
 
 Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um (the tree builder moves buffers out of the SRAMs as if the whole array were one blockage, which left nets of up to 1,450 um and 840 ps at their clock pins), with the small buffers and delay cells barred, and puts a buffer beside any test clock mux or clock gate whose loads see more than 0.18 ns. It also takes out every chain of four or more single-fanout rebuffers (``flow/buffer_chains.tcl``), since placement repair with ideal clocks can string dozens of them on one path (47 in run 017, 1.13 ns with the tree). After the taps, ``repair_design`` runs once more, because the cloned ``clk_half`` gate joins the test enable net of the original gate 1.9 mm away, and in run 017 that net reached sign-off with 3.17 ns of slew.
 
-Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink. Where that tree net's buffer lies more than 250 um away, repeaters (``sg13g2_buf_8``) stand on the line between them, one every 250 um, and the choice counts 0.12 ns for each buffer and 0.2 ns a millimetre of wire. Up to run 019 the long wire hung on the tree net, and in run 018 the tap buffers' inputs saw up to 1.29 ns of slew at sign-off (80 pins over the 0.20 ns clock-path limit). Read on run 019's tree at placement parasitics, with 0.2 ns counted for each buffer, the repeaters took the tap pins over 0.20 ns from 35 of 51 to 4 of 160 (worst 0.23 ns), but the divider then led by 1.16 ns, so the buffers were counted at 0.12 ns for run 020, whose divider led by 1.03 ns with every SRAM inside its window.
+Metal2 and Metal4, the layers that run north and south, never cross a macro, so a clock net between the two sides of a macro row is routed round the row's end, which the placement estimate does not see. In run 023 such nets, about 470 um from pin to pin, carried up to 0.46 pF of wire at sign-off's extraction, and their loads saw up to 0.72 ns at the slow corner against the clock-path limit of 0.20 ns. They were most of the 39 pins over that limit in run 021. From run 024 ``flow/clock_paths.tcl`` plans clock paths round the macro blocks (macros less than 20 um apart count as one). After the clock net repair and a legalization, every clock load that neither L-shaped route reaches outside the blocks is moved to another net of its tree on its own side, within 250 um and with an arrival within 0.10 ns of its own, so that the tree stays balanced. A load with no such net gets ``sg13g2_buf_8`` buffers along the shortest path of Manhattan legs round the block, one at each corner 12 um outside it and one at least every 250 um, and ``sg13g2_buf_16`` where a leg through the middle channel leaves more than 300 um without a buffer. On run 023's tree, read at placement parasitics, 12 loads crossed a block after legalization, 10 moved and 2 were led round, and no clock pin was over 0.20 ns. At sign-off of run 024, which built its own tree in the same way, 5 clock pins were still over the limit at the slow corner (record 024).
+
+Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink. The tree net's buffer feeds it along the same kind of path round the macros, with repeaters (``sg13g2_buf_8``) at its corners and every 250 um, and the choice counts 0.12 ns for each buffer and 0.2 ns a millimetre of wire. Up to run 019 the long wire hung on the tree net, and in run 018 the tap buffers' inputs saw up to 1.29 ns of slew at sign-off (80 pins over the 0.20 ns clock-path limit). Read on run 019's tree at placement parasitics, with 0.2 ns counted for each buffer, the repeaters took the tap pins over 0.20 ns from 35 of 51 to 4 of 160 (worst 0.23 ns), but the divider then led by 1.16 ns, so the buffers were counted at 0.12 ns for run 020, whose divider led by 1.03 ns with every SRAM inside its window. Up to run 023 the repeaters stood on the straight line, and one that fell inside bank 6 was legalized to its edge, 480 um from the one before (0.785 ns at its input).
 
 - The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean. In run 018 all 40 gates moved, the spread of ``clk_core`` arrivals at this step fell from 1.32 to 0.90 ns (5th to 95th percentile) and hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early instead (``u_regs.g_session[3]``'s gates, 0.88 ns ahead of ``u_tracker`` at the fast corner), so the move needs a bound.
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.

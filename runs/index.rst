@@ -267,3 +267,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.132
      - :doc:`023_eco_data_sizing`
+   * - clock paths round the macros; first ``make -k signoff`` from a clean checkout (run 024)
+     - 8, 12
+     - both levels to GDS, both sign-offs, own checks
+     - +0.387 (sign-off, func)
+     - 0.0
+     - +0.069 func fast, +0.234 func slow; +0.069 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.124
+     - :doc:`024_clock_paths`

@@ -95,113 +95,9 @@ The chip's budgets are those of the specification at the pins, and each counts f
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from run 018. It was not redone for run 021, whose chip sign-off on the views passes at every corner and whose flat timing meets every budget (board timing sheet). Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, 1.4 to 2.3 ns later (the clock latency of each interface in flat timing). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.11 ns.
+The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from run 024. ``make views-table`` writes it from the two runs' own tables. Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, 0.6 to 2.2 ns later (the clock latency of each interface in flat timing of run 024). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.11 ns.
 
-.. list-table:: Worst slack in ``func``, run 018 (ns)
-   :header-rows: 1
-
-   * - interface
-     - corner
-     - setup, views
-     - setup, flat
-     - hold, views
-     - hold, flat
-   * - host inputs
-     - slow
-     - 5.572
-     - 3.104
-     - 0.502
-     - 2.390
-   * - host inputs
-     - fast
-     - 6.132
-     - 5.078
-     - 1.315
-     - 2.118
-   * - host outputs
-     - slow
-     - 3.451
-     - 5.669
-     - 6.151
-     - 4.179
-   * - host outputs
-     - fast
-     - 8.034
-     - 8.991
-     - 2.399
-     - 1.542
-   * - receive A inputs
-     - slow
-     - 8.903
-     - 6.921
-     - 0.809
-     - 2.222
-   * - receive A inputs
-     - fast
-     - 9.837
-     - 9.005
-     - 0.852
-     - 1.442
-   * - receive B inputs
-     - slow
-     - 9.173
-     - 7.043
-     - 0.674
-     - 2.215
-   * - receive B inputs
-     - fast
-     - 9.940
-     - 9.051
-     - 0.801
-     - 1.443
-   * - transmit A outputs
-     - slow
-     - 4.385
-     - 4.484
-     - 1.685
-     - 1.714
-   * - transmit A outputs
-     - fast
-     - 4.574
-     - 4.592
-     - 2.698
-     - 2.701
-   * - transmit B outputs
-     - slow
-     - 3.595
-     - 3.704
-     - 2.801
-     - 2.839
-   * - transmit B outputs
-     - fast
-     - 4.169
-     - 4.199
-     - 3.212
-     - 3.219
-   * - SPI inputs
-     - slow
-     - 46.968
-     - 44.817
-     - 1.509
-     - 2.869
-   * - SPI inputs
-     - fast
-     - 50.147
-     - 49.254
-     - 0.553
-     - 1.120
-   * - ``spi_miso``
-     - slow
-     - 45.816
-     - 47.521
-     - 5.296
-     - 3.800
-   * - ``spi_miso``
-     - fast
-     - 49.377
-     - 50.099
-     - 1.979
-     - 1.342
+.. include:: views_flat.rst
 
 Both give positive slack on every interface at both corners. The board timing sheet gives the same flat run counted from the clock pins.
 

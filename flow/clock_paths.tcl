@@ -13,6 +13,7 @@ set ::reparent_window 0.10         ;# ns between a load's arrival and its new dr
 set ::keep_out 6.0                 ;# the floorplan's keep-out round each macro
 set ::detour_margin 12.0           ;# path corners beside a block, outside the keep-out
 set ::block_gap 20.0               ;# macros closer than this form one block
+set ::stretch_limit 500.0          ;# longest stretch without a buffer that a path may keep
 
 # Macro blocks in microns, and the boxes that take no buffer: macros with
 # their keep-out and the placement blockages (the middle channel, which
@@ -154,13 +155,13 @@ proc clock_path {x0 y0 x1 y1} {
   return [list $best 1]
 }
 
-# A stretch without a buffer over twice tap_reach (a leg through the middle
+# A stretch without a buffer over stretch_limit (a leg through the middle
 # channel that starts in it) is kept only where no other path serves.
 proc path_cost {points} {
   set ends [list [lindex $points 0] {*}[path_sites $points] [lindex $points end]]
   set cost [path_length $points]
   foreach a [lrange $ends 0 end-1] b [lrange $ends 1 end] {
-    if {[path_length [list $a $b]] > 2 * $::tap_reach} {
+    if {[path_length [list $a $b]] > $::stretch_limit} {
       set cost [expr {$cost + 10000.0}]
     }
   }
@@ -263,11 +264,8 @@ proc feed_candidates {top} {
   return $found
 }
 
-# Every clock net load that no L shape reaches outside the macros is moved
-# to a tree net on its own side whose driver is within tap_reach and brings
-# it the same arrival, so that the tree stays balanced. A load with no such
-# net gets a chain of buffers along its path round the block. A macro's own
-# clock pins are left to the SRAM taps.
+# Every clock net load that no L shape reaches outside the macros is led
+# round them. A macro's own clock pins are left to the SRAM taps.
 proc detour_clock_nets {block name} {
   set ::clock_blocks [macro_blocks $block $::keep_out]
   set work {}
@@ -283,7 +281,42 @@ proc detour_clock_nets {block name} {
       lappend work $iterm
     }
   }
+  lassign [lead_clock_loads $work $name] moved chained
+  utl::info FLW 756 "[llength $work] clock net loads crossed a macro block: $moved moved to a tree net on their side, $chained led round it."
+  return $chained
+}
 
+# A buffer left with no load goes, and so does the one before it that then
+# drives nothing, since the router stops on a net with one pin (DRT-0222).
+# The net where it stops is returned.
+proc drop_idle_buffers {net} {
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return [$net getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Each load is moved to a tree net whose driver is within tap_reach, on an
+# L shape outside the macros, and brings it the same arrival, so that the
+# tree stays balanced. A load with no such net gets a chain of buffers along
+# its path. Returns the counts of both and the names of the nets that lost
+# or gained a load.
+proc lead_clock_loads {work name} {
   # Arrivals are read before any change, since a move leaves the placement
   # parasitics stale until they are estimated again.
   set candidates [dict create]
@@ -299,6 +332,8 @@ proc detour_clock_nets {block name} {
   set added [dict create]
   set moved 0
   set chains {}
+  set vacated {}
+  set touched {}
   foreach iterm $work target $targets {
     set net [$iterm getNet]
     set own [dict create]
@@ -323,7 +358,8 @@ proc detour_clock_nets {block name} {
       if {$loads >= $::max_fanout} continue
       if {![path_free [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]] &&
           ![path_free [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]} continue
-      set cost [expr {abs($arrival + $distance * $::wire_delay_per_um - $target)}]
+      # A load with no arrival (NaN) is never moved.
+      if {[catch {expr {abs($arrival + $distance * $::wire_delay_per_um - $target)}} cost]} break
       if {$cost < $best_cost} {
         set best $feed
         set best_cost $cost
@@ -334,18 +370,23 @@ proc detour_clock_nets {block name} {
       disconnect_pin [$net getName] $pin
       connect_pin [$best getName] $pin
       dict incr added $best
+      lappend vacated $net
+      lappend touched [$net getName] [$best getName]
       incr moved
       continue
     }
     lassign [iterm_point [$net getFirstOutput]] x0 y0
     lassign [clock_path $x0 $y0 $x1 $y1] points free
     if {!$free} {
-      utl::warn FLW 752 "No path round the macros to [$inst getName]."
+      utl::warn FLW 757 "No path round the macros to [$inst getName]."
       continue
     }
     lappend chains [list $iterm $points]
   }
 
+  foreach net $vacated {
+    lappend touched [drop_idle_buffers $net]
+  }
   estimate_parasitics -placement
   set index 0
   foreach entry $chains {
@@ -353,6 +394,5 @@ proc detour_clock_nets {block name} {
     buffer_path $iterm $points ${name}_$index
     incr index
   }
-  utl::info FLW 753 "[llength $work] clock net loads crossed a macro block: $moved moved to a tree net on their side, $index led round it."
-  return $index
+  return [list $moved $index $touched]
 }

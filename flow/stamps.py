@@ -34,7 +34,7 @@ LEVELS = {
               "flow/shift_hold.tcl", "flow/cts_chains.tcl", "constraints/core_shift.sdc"], ["CLOCK TREE"]),
             ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl"], ["ROUTING"]),
             ("eco", ["5_4_eco", "5_5_eco", "5_route"],
-             ["flow/eco_extract.tcl", "flow/eco_shift.tcl", "flow/eco.tcl", "flow/eco_route.tcl"], []),
+             ["flow/eco_extract.tcl", "flow/eco_shift.tcl", "flow/clock_paths.tcl", "flow/eco.tcl", "flow/eco_route.tcl"], []),
             ("final", ["6_"], [], ["FINAL"]),
         ],
     },

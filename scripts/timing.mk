@@ -5,10 +5,11 @@
 # Both final netlists, with the parasitics that sign-off extracted for each
 # level. The core's is the one that sign-off wrote, since the flow's own left
 # 110 drivers partly annotated, and the chip's is the flow's, since sign-off's
-# names the bond pads, which have no timing view. FLAT_DRAFT=1 times netlists
+# names the bond pads, which have no timing view. The tables name their run
+# by FLAT_RUN, the commit unless set. FLAT_DRAFT=1 times netlists
 # without parasitics and with ideal clocks.
 FLAT_DIR ?= build/flat-timing
-FLAT_RUN ?= final
+FLAT_RUN ?= $(shell git rev-parse --short HEAD)
 FLAT_DRAFT ?= 0
 FLAT_THREADS ?= 2
 FLAT_CHIP_NETLIST ?= build/chip/results/ihp-sg13g2/leatherback_chip/base/6_final.v

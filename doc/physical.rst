@@ -375,7 +375,7 @@ The placer's timing mode is off. With it on, global placement aborted in the tim
 The ECO stage (``make core-eco``) runs on the routed and filled database in five sessions of its own, and ``make core-final`` finishes the database that it writes.
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
-- ``flow/eco_shift.tcl`` repairs hold on the shift constraints alone with those parasitics. It adds delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split.
+- ``flow/eco_shift.tcl`` first leads every clock load still over the 0.20 ns clock-path limit on those parasitics as the tree step does (``flow/clock_paths.tcl``), with no unbuffered stretch over 300 um. The net into the ``clk_half`` gate and its clone counts as a clock net here, though the timer treats it as data. It then repairs hold on the shift constraints alone with those parasitics, since a moved clock changes hold in test mode too. It adds buffers and delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split or that the clock step changed. In trial 025b the step ran in ``flow/eco.tcl``, after the shift repair, and the shortened net from the ``clk_half`` divider to the next scan flop missed hold in shift mode by 0.029 ns (record 025).
 - ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks in ``5_route_eco.txt``.

@@ -3,6 +3,8 @@ Release 1.0
 
 Release 1.0 hands off the best routed databases of both levels, from run 023. It is **not signed off**: neither level has a sign-off run that ends in SIGNOFF PASS, and the open items below stand in ``signoff/pending`` with their figures.
 
+Runs 024 and 025 came after this release (records 024 and 025). Run 024 is the first ``make -k signoff`` from a clean checkout, and run 025 adds the ECO stage's clock step on run 024's routed core. Run 025's core has no pin over its transition limit or the clock-path limit, and its sign-off leaves only the mutant bar open. Neither run has been through ``signoff run --release``, and ``build/views`` was not collected again for them, so release 1.0 stays on run 023.
+
 Source
 ------
 

@@ -277,3 +277,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.124
      - :doc:`024_clock_paths`
+   * - clock step in the ECO stage, with a second pass (run 025, on run 024's routed core)
+     - 12
+     - ECO stage, finished, filled and through both levels' sign-off and the own checks
+     - +0.412 (sign-off, func)
+     - 0.0
+     - +0.069 func fast, +0.237 func slow; +0.069 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.124
+     - :doc:`025_eco_clock_paths`

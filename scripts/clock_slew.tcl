@@ -105,13 +105,15 @@ if {![llength $pins]} {
 # clk_half is defined at its clock gates, so the timer does not count the
 # buffers from the divider to the gates as clock network. In func mode their
 # input pins and the gates' clock pins are added and held to clk_half's limit.
+# The walk passes delay cells too, since the shift-mode hold repair of run
+# 025 put one on the divider's output, ahead of the whole tree.
 proc gate_feeds {driver} {
   set found {}
   foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
     set inst [$load instance]
     if {[string match *u_half_gate.u_cell [get_full_name $inst]]} {
       lappend found $load
-    } elseif {[regexp {^sg13g2_(buf|inv)} [get_property $inst ref_name]]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $inst ref_name]]} {
       set below [gate_feeds [get_pins -of_objects $inst -filter "direction==output"]]
       if {[llength $below]} {
         lappend found $load {*}$below

@@ -68,3 +68,26 @@ Results
      - OPEN, 27 passed, only ``mutants`` open (``--record``)
 
 The second pass's hold repair in shift mode put its delay cell (``hold18423``, ``sg13g2_dlygate4sd3_1``) on the ``clk_half`` divider's output, ahead of the whole tree of the divider and the scan path to ``read_room[1]``, rather than on the scan path alone. Sign-off's timing passes with it, but ``make clock-slew`` then stopped in func mode with ``SLEW FAIL: no path from the clk_half divider to its clock gates``, because its walk from the divider to the gates passed buffers and inverters only. The walk now passes delay cells too, and with it every clock-network pin is within the limit. A delay cell in the clock path of ``clk_half`` spreads its latency more between corners than a buffer does, and the hold repair should have put it on the scan path's branch. We list it as a weakness of this layout.
+
+The chip and the own checks
+---------------------------
+
+``make core-views``, ``make chip-seal`` and the chip's sign-off (``--record``) followed on run 025's core. The chip's sign-off ended in SIGNOFF OPEN with 28 checks passed and ``levels`` open, since the core's report says OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - chip sign-off timing, func
+     - setup +3.032 ns slow (run 024: +3.540), hold +0.599 ns slow and +0.741 ns fast
+   * - chip drc, lvs, IR drop
+     - 0 markers, 23 of 23, 0.31%
+   * - ``make flat-timing FLAT_RUN=025``
+     - pass: func setup +0.185 ns slow, hold +0.194 ns slow and +0.049 ns fast; shift setup +4.825 ns, hold +0.194 ns slow and +0.047 ns fast
+   * - ``make clock-slew``
+     - pass: no pin over 0.20 ns in either mode at any corner, worst 0.171 ns at the slow corner (``clkbuf_0_u_tx_a.u_fifo.g_entry[7].entry_clk/A``), 0.133 ns at typical, 0.113 ns at fast
+   * - ``make check-floorplan-final``, ``scan-shift``, ``reset-x``, ``first-word``, ``chip-tm2``
+     - pass
+
+The chip's setup slack fell by 0.5 ns against run 024, on the transmit outputs, which launch from ``clk_half`` and now pass the delay cell above. The own checks ran in the checkout of run 025 one target after another, and the stage stamps of the tree step were saved again there, since the only change to ``flow/clock_paths.tcl`` since run 024 leaves that step's result as it was (the removal of a buffer with no load, which the tree step never left, and a stretch limit set to its old value).

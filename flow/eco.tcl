@@ -84,8 +84,14 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 755 "[dict size $sized] buffers sized up for the slew on their extracted nets."
 
+# The clk_half divider's tree is kept from the timing repairs, as in
+# flow/eco_shift.tcl, whose branch buffers take the delay of its data loads.
+source [file join [file dirname [info script]] divider_tree.tcl]
+set tree_nets [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
+set_dont_touch $tree_nets
 repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin 0.05
 repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $tree_nets
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked around the

@@ -29,4 +29,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set summary [open $stem.txt w]
 puts $summary "worst setup slack [worst_slack -max]"
 puts $summary "worst hold slack [worst_slack -min]"
+puts $summary "slew violations [sta::max_slew_violation_count]"
+puts $summary "capacitance violations [sta::max_capacitance_violation_count]"
+puts $summary "fanout violations [sta::max_fanout_violation_count]"
 close $summary

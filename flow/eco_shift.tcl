@@ -79,7 +79,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 
+# DIVIDER TREE
+source [file join [file dirname [info script]] divider_tree.tcl]
+lassign [divider_tree $block] tree_nets data_loads
+split_divider_branches $block $data_loads
+set tree_nets [divider_tree_sta_nets $tree_nets]
+utl::info FLW 771 "[llength $tree_nets] clk_half divider tree nets kept from hold repair, [llength $data_loads] data loads on them buffered."
+set_dont_touch $tree_nets
+
 repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $tree_nets
 report_worst_slack -min
 report_worst_slack -max
 

@@ -63,9 +63,10 @@ core-route: core-cts
 # hold in func, routes the changed nets into 5_route.odb and extracts that
 # again into 5_route_eco.txt. A second pass runs on 5_route.odb when that
 # extraction still shows a hold miss, since the nets that the clock step
-# changes keep their old parasitics until they are routed (run 025). The
-# stage is kept, like a stage of the flow, while its inputs are unchanged in
-# content.
+# changes keep their old parasitics until they are routed (run 025), or a
+# pin over its slew, capacitance or fanout limit, since an antenna diode
+# counts as a load (trial 026a). The stage is kept, like a stage of the flow,
+# while its inputs are unchanged in content.
 CORE_ECO = $(CORE_FLOW) run NUM_CORES=$(ROUTE_CORES)
 eco_pass = ECO_EXTRACT_ODB=$(1) ECO_SPEF_STEM=5_4_eco \
 	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract$(2) && \
@@ -74,7 +75,8 @@ eco_pass = ECO_EXTRACT_ODB=$(1) ECO_SPEF_STEM=5_4_eco \
 	  $(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route$(2) && \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_SPEF_STEM=5_route_eco \
 	    $(CORE_ECO) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract$(2)
-ECO_HOLD_MISS = awk '$$1 == "worst" && $$2 == "hold" && $$4 < 0 { miss = 1 } END { exit !miss }' \
+ECO_MISS = awk '$$1 == "worst" && $$2 == "hold" && $$4 < 0 { miss = 1 } \
+	  $$2 == "violations" && $$3 > 0 { miss = 1 } END { exit !miss }' \
 	  $(CORE_RESULTS)/5_route_eco.txt
 .PHONY: core-eco
 
@@ -82,7 +84,7 @@ core-eco: core-route
 	$(STAMPS) restore core
 	if ! $(STAMPS) check core eco; then \
 	  $(call eco_pass,5_3_fillcell.odb,) && \
-	  if $(ECO_HOLD_MISS); then $(call eco_pass,5_route.odb,_second); fi; fi
+	  if $(ECO_MISS); then $(call eco_pass,5_route.odb,_second); fi; fi
 	$(STAMPS) save core eco
 
 core-final: core-eco

@@ -1,10 +1,11 @@
 # DIVIDER TREE
 # Up to the clk_half gates the divider's tree is a data path to the timer, and
 # the next flop of the divider's scan chain takes its scan input from a leaf
-# of it. Run 025's ECO put a delay cell on the divider's output, and so into
-# the clock of every transmit flop, to mend that scan input's hold. The hold
-# repairs of the ECO stage therefore leave the tree's nets alone, and each
-# data load on the tree gets a buffer of its own, where the delay can go.
+# of it. Run 025's ECO and run 026's repair at global routing each put a
+# delay cell on the divider's output, and so into the clock of every transmit
+# flop, to mend that scan input's hold. The ECO stage removes such a cell,
+# gives each data load on the tree a buffer of its own, where the delay can
+# go, and keeps the tree's nets from its timing repairs.
 proc divider_flop {block} {
   set found {}
   foreach inst [$block getInsts] {
@@ -49,6 +50,37 @@ proc divider_tree {block} {
     lappend queue {*}$below
   }
   return [list $tree_nets $data_loads]
+}
+
+# A delay cell that an earlier hold repair put on the tree goes, and its
+# loads return to its input net. The names of the nets whose wires must be
+# routed again are returned.
+proc remove_divider_delays {block} {
+  set changed {}
+  foreach net [lindex [divider_tree $block] 0] {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set input [[[$inst findITerm A] getNet] getName]
+    set output [$net getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    disconnect_pin $input [get_pins $name/A]
+    disconnect_pin $output [get_pins $name/X]
+    foreach pin $loads {
+      disconnect_pin $output $pin
+      connect_pin $input $pin
+    }
+    delete_instance [get_cells $name]
+    delete_net [get_nets $output]
+    utl::info FLW 772 "Delay cell $name removed from the clk_half divider tree, [llength $loads] loads back on $input."
+    lappend changed $input
+  }
+  return $changed
 }
 
 proc divider_tree_sta_nets {tree_nets} {

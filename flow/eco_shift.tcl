@@ -81,6 +81,7 @@ foreach corner {slow fast} {
 
 # DIVIDER TREE
 source [file join [file dirname [info script]] divider_tree.tcl]
+lappend touched {*}[remove_divider_delays $block]
 lassign [divider_tree $block] tree_nets data_loads
 split_divider_branches $block $data_loads
 set tree_nets [divider_tree_sta_nets $tree_nets]

@@ -95,7 +95,7 @@ The chip's budgets are those of the specification at the pins, and each counts f
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from run 025. ``make views-table`` writes it from the two runs' own tables. Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, 0.6 to 2.2 ns later (the clock latency of each interface in flat timing of run 025). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.12 ns.
+The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from run 026. ``make views-table`` writes it from the two runs' own tables. Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, 0.6 to 2.2 ns later (the clock latency of each interface in flat timing of run 026). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.12 ns.
 
 .. include:: views_flat.rst
 
@@ -198,4 +198,4 @@ The views do not show the following.
 - The SDCs source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so they can only be read where that command is installed.
 - ``views-collect`` does not check that the files come from one layout. After runs on different layouts only a whole ``make views`` gives a consistent folder.
 
-``make views`` has not been run whole in one command. For run 021, as for run 018, its parts ran one after another on the same layout (``core-final``, ``core-fill``, the core's sign-off, ``core-abstract``, ``core-views``, ``chip-seal``, the chip's sign-off), and ``make views-collect`` then filled ``build/views`` with every file in the tables above. The chip's sign-off on those views passes its timing at both corners in both modes.
+``make views`` has not been run whole in one command. In run 026 its parts ran within ``make -k signoff`` on one layout (``core-final``, ``core-fill``, the core's sign-off, ``core-abstract``, ``core-views``, ``chip-seal``, the chip's sign-off), and ``make views-collect`` then filled ``build/views`` with every file in the tables above. The chip's sign-off on those views passes its timing at both corners in both modes.

@@ -157,7 +157,7 @@ The clock tree is built with clusters of 8 sinks (the kit's fanout limit of 8 bi
 
 Before the taps, ``flow/post_cts.tcl`` splits every clock net longer than 250 um (the tree builder moves buffers out of the SRAMs as if the whole array were one blockage, which left nets of up to 1,450 um and 840 ps at their clock pins), with the small buffers and delay cells barred, and puts a buffer beside any test clock mux or clock gate whose loads see more than 0.18 ns. It also takes out every chain of four or more single-fanout rebuffers (``flow/buffer_chains.tcl``), since placement repair with ideal clocks can string dozens of them on one path (47 in run 017, 1.13 ns with the tree). After the taps, ``repair_design`` runs once more, because the cloned ``clk_half`` gate joins the test enable net of the original gate 1.9 mm away, and in run 017 that net reached sign-off with 3.17 ns of slew.
 
-Metal2 and Metal4, the layers that run north and south, never cross a macro, so a clock net between the two sides of a macro row is routed round the row's end, which the placement estimate does not see. In run 023 such nets, about 470 um from pin to pin, carried up to 0.46 pF of wire at sign-off's extraction, and their loads saw up to 0.72 ns at the slow corner against the clock-path limit of 0.20 ns. They were most of the 39 pins over that limit in run 021. From run 024 ``flow/clock_paths.tcl`` plans clock paths round the macro blocks (macros less than 20 um apart count as one). After the clock net repair and a legalization, every clock load that neither L-shaped route reaches outside the blocks is moved to another net of its tree on its own side, within 250 um and with an arrival within 0.10 ns of its own, so that the tree stays balanced. A load with no such net gets ``sg13g2_buf_8`` buffers along the shortest path of Manhattan legs round the block, one at each corner 12 um outside it and one at least every 250 um, and ``sg13g2_buf_16`` where a leg through the middle channel leaves more than 300 um without a buffer. On run 023's tree, read at placement parasitics, 12 loads crossed a block after legalization, 10 moved and 2 were led round, and no clock pin was over 0.20 ns. At sign-off of run 024, which built its own tree in the same way, 5 clock pins were still over the limit at the slow corner (record 024).
+Metal2 and Metal4, the layers that run north and south, never cross a macro, so a clock net between the two sides of a macro row is routed round the row's end, which the placement estimate does not see. In run 023 such nets, about 470 um from pin to pin, carried up to 0.46 pF of wire at sign-off's extraction, and their loads saw up to 0.72 ns at the slow corner against the clock-path limit of 0.20 ns. They were most of the 39 pins over that limit in run 021. From run 024 ``flow/clock_paths.tcl`` plans clock paths round the macro blocks (macros less than 20 um apart count as one). After the clock net repair and a legalization, every clock load that neither L-shaped route reaches outside the blocks is moved to another net of its tree on its own side, within 250 um and with an arrival within 0.10 ns of its own, so that the tree stays balanced. A load with no such net gets ``sg13g2_buf_8`` buffers along the shortest path of Manhattan legs round the block, one at each corner 12 um outside it and one at least every 250 um, and ``sg13g2_buf_16`` where a leg through the middle channel leaves more than 300 um without a buffer. On run 023's tree, read at placement parasitics, 12 loads crossed a block after legalization, 10 moved and 2 were led round, and no clock pin was over 0.20 ns. At sign-off of run 024, which built its own tree in the same way, 5 clock pins were still over the limit at the slow corner (record 024). The ECO stage's clock step leads such loads on the extracted parasitics (record 025), and in run 026 no clock-network pin is over 0.20 ns in either mode at any corner (worst 0.173 ns at the slow corner, ``make clock-slew``).
 
 Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`` after it is built, each to the tree net whose arrival fits and through a buffer of its own beside the sink. The tree net's buffer feeds it along the same kind of path round the macros, with repeaters (``sg13g2_buf_8``) at its corners and every 250 um, and the choice counts 0.12 ns for each buffer and 0.2 ns a millimetre of wire. Up to run 019 the long wire hung on the tree net, and in run 018 the tap buffers' inputs saw up to 1.29 ns of slew at sign-off (80 pins over the 0.20 ns clock-path limit). Read on run 019's tree at placement parasitics, with 0.2 ns counted for each buffer, the repeaters took the tap pins over 0.20 ns from 35 of 51 to 4 of 160 (worst 0.23 ns), but the divider then led by 1.16 ns, so the buffers were counted at 0.12 ns for run 020, whose divider led by 1.03 ns with every SRAM inside its window. Up to run 023 the repeaters stood on the straight line, and one that fell inside bank 6 was legalized to its edge, 480 um from the one before (0.785 ns at its input).
 
@@ -376,9 +376,10 @@ The ECO stage (``make core-eco``) runs on the routed and filled database in five
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
 - ``flow/eco_shift.tcl`` first leads every clock load still over the 0.20 ns clock-path limit on those parasitics as the tree step does (``flow/clock_paths.tcl``), with no unbuffered stretch over 300 um. The net into the ``clk_half`` gate and its clone counts as a clock net here, though the timer treats it as data. It then repairs hold on the shift constraints alone with those parasitics, since a moved clock changes hold in test mode too. It adds buffers and delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split or that the clock step changed. In trial 025b the step ran in ``flow/eco.tcl``, after the shift repair, and the shortened net from the ``clk_half`` divider to the next scan flop missed hold in shift mode by 0.029 ns (record 025).
+- Ahead of its hold repair, ``flow/eco_shift.tcl`` also walks the ``clk_half`` divider's tree to the gates (``flow/divider_tree.tcl``). The next flop of the divider's scan chain takes its scan input from a leaf of that tree, and a hold repair for that input puts its delay cell on the divider's output, in the clock of every transmit flop (runs 025 and 026, record 026). The step removes such a cell, gives the scan input a buffer of its own and keeps the tree's nets from the hold and setup repairs of both sessions, so that the delay goes on the branch.
 - ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
-- ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks in ``5_route_eco.txt``.
+- ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks and the counts of slew, capacitance and fanout violations in ``5_route_eco.txt``. A second pass of all five sessions runs on ``5_route.odb`` when that file shows a hold miss or any such violation, since the nets that the clock step changed keep their old parasitics until they are routed (run 025), and an antenna diode can take a net over its fanout limit (trial 026a).
 
 On run 018's routed core, on 4 threads in 41 minutes, it took func hold from -0.30 ns to +0.014 ns, shift hold from -1.53 ns to +0.014 ns, setup from 628 to 17 failing endpoints and the pins over 0.75 ns from 1,145 to 160, with no routing or antenna violation left (own extraction, timed a corner a session). A ``-max_wire_length`` of 600 um on ``repair_design`` there put in 1,353 buffers and still had an antenna violation after three rounds of diodes, so the stage leaves it out.
 

@@ -90,4 +90,4 @@ The chip and the own checks
    * - ``make check-floorplan-final``, ``scan-shift``, ``reset-x``, ``first-word``, ``chip-tm2``
      - pass
 
-The chip's setup slack fell by 0.5 ns against run 024, on the transmit outputs, which launch from ``clk_half`` and now pass the delay cell above. The own checks ran in the checkout of run 025 one target after another, and the stage stamps of the tree step were saved again there, since the only change to ``flow/clock_paths.tcl`` since run 024 leaves that step's result as it was (the removal of a buffer with no load, which the tree step never left, and a stretch limit set to its old value).
+The chip's setup slack fell by 0.5 ns against run 024, on the transmit outputs, which launch from ``clk_half`` and now pass the delay cell above. The own checks ran in the checkout of run 025 one target after another, and the stage stamps of the tree step were saved again there, since the only change to ``flow/clock_paths.tcl`` since run 024 leaves that step's result as it was (the removal of a buffer with no load, which the tree step never left, and a stretch limit set to its old value). Run 026 later showed that the tree step's result does change with it, from the same placement (record 026).

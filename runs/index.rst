@@ -287,3 +287,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.124
      - :doc:`025_eco_clock_paths`
+   * - divider tree kept from the ECO's repairs; ``make -k signoff`` from a clean checkout (run 026)
+     - 8, 12
+     - both levels to GDS, both sign-offs, own checks, both ``--release`` runs
+     - +0.426 (sign-off, func)
+     - 0.0
+     - +0.079 func fast, +0.269 func slow; +0.079 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.117
+     - :doc:`026_clean_signoff`

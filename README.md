@@ -64,7 +64,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make bench` | the chip testbench under sign-off |
 | `make model` | both Murphi models (about 2.5 minutes, outside CI) |
 | `make core-place`, `core-cts`, `core-route`, `core-final` | the core's flow up to each stage |
-| `make core-eco` | the ECO stage on the routed core (`flow/eco_extract.tcl`, `flow/eco_shift.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), which `core-final` runs first |
+| `make core-eco` | the ECO stage on the routed core (`flow/eco_extract.tcl`, `flow/eco_shift.tcl` with `flow/divider_tree.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`); a second pass follows when the routed extraction still shows a miss, and `core-final` runs the stage first |
 | `make chip-seal` | the chip's layout with seal ring and fill |
 | `make views` | every hand-off view of both levels in `build/views`, after both levels' sign-off (hours); `make views-collect` only copies the last runs' files |
 | `make scan-shift`, `reset-x`, `first-word`, `check-floorplan-final`, `chip-tm2`, `flat-timing`, `clock-slew`, `board-sheet`, `views-table`, `pad-list` | the project's own checks and the generated tables of the board sheet and the integration notes, each also run by `make signoff` |

@@ -121,13 +121,7 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 # Each crossing ends in a two-flop synchronizer, or on a FIFO word that one
 # qualifies. The bound is the faster clock's period, which keeps the bits of a
 # Gray pointer within one cycle of each other, and hold is not checked.
-# clk_half derives from clk_core, but the transmit FIFOs between them are
-# dual-clock FIFOs with synchronized Gray pointers, so it is bounded in the
-# same way. Balancing the two trees instead cost 2 ns of hold at the tree
-# (run fpC), since clk_half's own tree spans both transmit ports.
 foreach {launch capture bound} {
-  clk_core clk_half 8.333
-  clk_half clk_core 8.333
   rxa_clk clk_core 8.333
   clk_core rxa_clk 8.333
   rxb_clk clk_core 8.333
@@ -142,3 +136,26 @@ foreach {launch capture bound} {
   # No hold check across unrelated clocks
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# TRANSMIT FIFOS
+# clk_half derives from clk_core, so every path between the two is timed as
+# synchronous, with clock latency, except the transmit FIFOs' own crossing.
+# Their Gray pointers end in two-flop synchronizers and their words are read
+# only after the write pointer has passed those, so these paths are bounded as
+# above.
+set pointer_syncs_half [get_pins {u_tx_a.u_fifo.u_wr_sync.g_bit*.u_first/D u_tx_b.u_fifo.u_wr_sync.g_bit*.u_first/D}]
+set pointer_syncs_core [get_pins {u_tx_a.u_fifo.u_rd_sync.g_bit*.u_first/D u_tx_b.u_fifo.u_rd_sync.g_bit*.u_first/D}]
+set fifo_words [get_cells {u_tx_a.u_fifo.g_entry*.word*$_DFF_P_ u_tx_b.u_fifo.g_entry*.word*$_DFF_P_}]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $pointer_syncs_half
+set_false_path -hold -from [get_clocks clk_core] -to $pointer_syncs_half
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_half] -to $pointer_syncs_core
+set_false_path -hold -from [get_clocks clk_half] -to $pointer_syncs_core
+set_max_delay 8.333 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_half]
+set_false_path -hold -from $fifo_words -to [get_clocks clk_half]
+
+# The transmit reset synchronizers take port_enable at their reset pins and
+# release it on their own second clk_half edge, as every reset synchronizer
+# does, so that input is bounded like the crossings and has no removal check.
+set reset_syncs_half [get_pins {u_clocks.u_txa_reset.u_*/RESET_B u_clocks.u_txb_reset.u_*/RESET_B}]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $reset_syncs_half
+set_false_path -hold -from [get_clocks clk_core] -to $reset_syncs_half

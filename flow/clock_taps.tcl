@@ -175,13 +175,16 @@ odb::dbNet_destroy $parked
 # (one clone of the clock gate beside each transmit port), the gate, the test
 # mux and its own trees, and reached its flops 3.1 ns after clk_core at this
 # step. The transmit data then leave that much later against the forwarded
-# clock, which is made from clk_core. The divider is clocked early to win part
-# of it back. The divider is a scan flop, which scan_en makes a port register
-# in shift mode, where its port skew limit is 1.5 ns. Latencies grew by a
-# factor of 1.18 from this step to the extracted layout in run 017, and the
-# shift-mode mean lay 0.3 ns after the clk_core mean, so the divider leads the
-# mean by 1.0 ns at most here.
-set half_lead_limit 1.0
+# clock, and the radio ready registers reach the scheduler that much later on
+# clk_core. The divider is clocked early to win part of it back. In run 026 a
+# lead of 1.1 ns here left clk_half 0.96 ns behind clk_core at the flops of the
+# extracted layout, and the ready path into the scheduler 0.43 ns short once
+# timed with clock latency. A lead of 1.5 ns wins that back. It costs as much
+# transmit hold at the pins (1.92 ns of margin in run 026) and removal margin at
+# the transmit reset synchronizers, which the hold repair mends. Sign-off does
+# not count the divider among shift mode's port registers, whose skew was
+# 0.64 ns against 1.5 ns.
+set half_lead_limit 1.5
 set divider [$block findInst {u_clocks.half_phase$_DFF_PN0_}]
 if {$divider eq "NULL"} { utl::error FLW 746 "No clk_half divider flop." }
 set half_mean [mean_arrival clk_half]

@@ -1,11 +1,12 @@
 # DIVIDER TREE
 # Up to the clk_half gates the divider's tree is a data path to the timer, and
 # the next flop of the divider's scan chain takes its scan input from a leaf
-# of it. Run 025's ECO and run 026's repair at global routing each put a
-# delay cell on the divider's output, and so into the clock of every transmit
-# flop, to mend that scan input's hold. The ECO stage removes such a cell,
-# gives each data load on the tree a buffer of its own, where the delay can
-# go, and keeps the tree's nets from its timing repairs.
+# of it. Hold repairs then put a delay cell on the divider's output, and so
+# into the clock of every transmit flop, to mend that scan input's hold (run
+# 025's ECO, run 026's repair at global routing). From the tree step on, each
+# data load on the tree gets a buffer of its own, where the delay can go, and
+# the tree's nets are kept from every repair. The ECO stage looks again and
+# removes a delay cell that it finds there.
 proc divider_flop {block} {
   set found {}
   foreach inst [$block getInsts] {
@@ -80,6 +81,9 @@ proc remove_divider_delays {block} {
     utl::info FLW 772 "Delay cell $name removed from the clk_half divider tree, [llength $loads] loads back on $input."
     lappend changed $input
   }
+  if {![llength $changed]} {
+    utl::info FLW 773 "No delay cell on the clk_half divider tree."
+  }
   return $changed
 }
 
@@ -92,16 +96,16 @@ proc divider_tree_sta_nets {tree_nets} {
   return $found
 }
 
-proc split_divider_branches {block data_loads} {
+proc split_divider_branches {block data_loads prefix} {
   set index 0
   foreach iterm $data_loads {
-    while {[$block findInst eco_divider_branch_[incr index]] ne "NULL"} {}
+    while {[$block findInst ${prefix}_[incr index]] ne "NULL"} {}
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     insert_buffer -buffer_cell sg13g2_buf_1 \
       -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
       -location $location \
-      -buffer_name eco_divider_branch_$index -net_name eco_divider_branch_${index}_net
+      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
   }
 }

@@ -83,7 +83,7 @@ foreach corner {slow fast} {
 source [file join [file dirname [info script]] divider_tree.tcl]
 lappend touched {*}[remove_divider_delays $block]
 lassign [divider_tree $block] tree_nets data_loads
-split_divider_branches $block $data_loads
+split_divider_branches $block $data_loads eco_divider_branch
 set tree_nets [divider_tree_sta_nets $tree_nets]
 utl::info FLW 771 "[llength $tree_nets] clk_half divider tree nets kept from hold repair, [llength $data_loads] data loads on them buffered."
 set_dont_touch $tree_nets

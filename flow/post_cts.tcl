@@ -70,6 +70,17 @@ detour_clock_nets [ord::get_db_block] clock_detour
 
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
 
+# CLK_HALF DIVIDER TREE
+# Every repair from here to routing leaves the divider's tree alone, and the
+# delay for its scan load goes on that load's own buffer.
+source [file join [file dirname $::env(POST_CTS_TCL)] divider_tree.tcl]
+set block [ord::get_db_block]
+lassign [divider_tree $block] tree_nets data_loads
+split_divider_branches $block $data_loads divider_branch
+set tree_nets [divider_tree_sta_nets $tree_nets]
+set_dont_touch $tree_nets
+utl::info FLW 774 "[llength $tree_nets] clk_half divider tree nets kept from repair, [llength $data_loads] data loads on them buffered."
+
 # DATA NET REPAIR
 # The tree builder clones the clk_half gate beside each transmit port, and the
 # clone joins the gate's test enable net 1.9 mm away. In run 017 that net

@@ -31,7 +31,7 @@ LEVELS = {
              ["flow/wire_rc.tcl", "flow/dout_registers.tcl", "flow/scan_stitch.tcl", "flow/resize.tcl", "flow/place.tcl"], ["PLACEMENT"]),
             ("cts", ["4_"],
              ["flow/sram_clock_park.tcl", "flow/buffer_chains.tcl", "flow/clock_paths.tcl", "flow/clock_taps.tcl", "flow/post_cts.tcl",
-              "flow/shift_hold.tcl", "flow/cts_chains.tcl", "constraints/core_shift.sdc"], ["CLOCK TREE"]),
+              "flow/divider_tree.tcl", "flow/shift_hold.tcl", "flow/cts_chains.tcl", "constraints/core_shift.sdc"], ["CLOCK TREE"]),
             ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl"], ["ROUTING"]),
             ("eco", ["5_4_eco", "5_5_eco", "5_route"],
              ["flow/eco_extract.tcl", "flow/eco_shift.tcl", "flow/clock_paths.tcl", "flow/divider_tree.tcl", "flow/eco.tcl",

@@ -85,7 +85,7 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 0.50 [get_clocks clk_half]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
-  foreach domain {clk_half rxa_clk rxb_clk host_clk spi_clk} {
+  foreach domain {rxa_clk rxb_clk host_clk spi_clk} {
     foreach {launch capture} [list $domain clk_core clk_core $domain] {
       # Synchronized crossing, bounded by the core period
       set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
@@ -93,6 +93,29 @@ if {$mode eq "func"} {
       set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }
+
+  # Transmit FIFO pointers and words, bounded as above, and every other path
+  # between clk_core and clk_half timed as synchronous
+  set pointer_syncs_half [get_pins {u_core/u_tx_a.u_fifo.u_wr_sync.g_bit*.u_first/D u_core/u_tx_b.u_fifo.u_wr_sync.g_bit*.u_first/D}]
+  set pointer_syncs_core [get_pins {u_core/u_tx_a.u_fifo.u_rd_sync.g_bit*.u_first/D u_core/u_tx_b.u_fifo.u_rd_sync.g_bit*.u_first/D}]
+  set fifo_words [get_cells {u_core/u_tx_a.u_fifo.g_entry*.word*$_DFF_P_ u_core/u_tx_b.u_fifo.g_entry*.word*$_DFF_P_}]
+  foreach {found count} [list $pointer_syncs_half 8 $pointer_syncs_core 8 $fifo_words 560] {
+    if {[llength $found] != $count} {
+      fail "[llength $found] transmit FIFO objects found where $count were expected"
+    }
+  }
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $pointer_syncs_half
+  set_false_path -hold -from [get_clocks clk_core] -to $pointer_syncs_half
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_half] -to $pointer_syncs_core
+  set_false_path -hold -from [get_clocks clk_half] -to $pointer_syncs_core
+  set_max_delay 8.333 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_half]
+  set_false_path -hold -from $fifo_words -to [get_clocks clk_half]
+  set reset_syncs_half [get_pins {u_core/u_clocks.u_txa_reset.u_*/RESET_B u_core/u_clocks.u_txb_reset.u_*/RESET_B}]
+  if {[llength $reset_syncs_half] != 4} {
+    fail "[llength $reset_syncs_half] transmit reset synchronizer pins found where 4 were expected"
+  }
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $reset_syncs_half
+  set_false_path -hold -from [get_clocks clk_core] -to $reset_syncs_half
 }
 if {!$draft} {
   set_propagated_clock [all_clocks]

@@ -129,7 +129,7 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "other"
 from = ["u_tx_a.u_ready_sync.g_bit[0].u_second", "u_tx_b.u_ready_sync.g_bit[0].u_second"]
-reason = "the radio's ready, synchronized on clk_half and read by the scheduler on clk_core; clk_half is clk_core divided by two in a fixed phase, the constraints hold the path to one core period, and clk_half reaches its flops about 2 ns after clk_core (run 018), which keeps the hold"
+reason = "the radio's ready, synchronized on clk_half and read by the scheduler and the egress streams on clk_core; clk_half is clk_core divided by two in a fixed phase, so the constraints time these paths as synchronous, setup and hold with clock latency, at every corner"
 
 [[crossing]]
 scheme = "other"

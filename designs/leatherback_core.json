@@ -88,7 +88,8 @@
       "+test=chipreset",
       "+test=models",
       "+test=mix +seed=1",
-      "+test=mix +seed=2"
+      "+test=mix +seed=2",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -397,4 +397,30 @@ Requests that meet
 Test mode
 ---------
 
-With ``test_mode`` high every clock is taken from ``clk`` and only ``rst_n`` resets flops. With ``scan_en`` high as well, eight scan chains shift from ``host_fwd_data[i]`` to ``host_ret_data[i]``.
+With ``test_mode`` high every clock is taken from ``clk`` and only ``rst_n`` resets flops. With ``scan_en`` high as well, eight scan chains shift from ``host_fwd_data[i]`` to ``host_ret_data[i]``, and what the flops hold is the tester's. With ``scan_en`` low the chip captures: every flop takes its functional input on the rising edge of ``clk``, and the ports work as in the table below. A tester relies on this in its capture cycles. In test mode ``clk`` runs at most at the scan clock's 20 MHz (period 50 ns), because test mode is timed only on ``scan_clk``.
+
+``test_mode`` may rise while ``rst_n`` is high, provided that ``clk``, ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk`` are low, ``spi_cs_n`` is high and no frame is on any input. The chip then keeps what it holds, so it can be set up in functional mode first. ``test_mode`` falls only while ``rst_n`` is low, and ``scan_en`` changes only while ``clk`` is low.
+
+.. list-table:: Function in test mode with ``scan_en`` low
+   :header-rows: 1
+
+   * - item
+     - function
+   * - port clocks
+     - every port samples its inputs and changes its outputs on the rising edge of ``clk`` in place of its own clock, so a receive or transmit port moves one nibble and a host port one byte per ``clk`` cycle; ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk`` are not read
+   * - ``txa_clk``, ``txb_clk``
+     - toggle on every falling edge of ``clk``; they are no strobe for the transmit data in test mode
+   * - ``txa_ready``, ``txb_ready``, ``host_ret_ready``, ``host_fwd_ready``
+     - as in functional mode, on ``clk``
+   * - ``rst_n``
+     - asserts and releases every flop directly, without a synchronizer; it is low for at least 100 ns and rises while ``clk`` is low. Afterwards every register holds its reset value, as in functional mode
+   * - SPI
+     - the bit counter is cleared only by ``rst_n`` and counts every rising edge of ``clk`` while ``test_mode`` is high. The port therefore takes one access after ``test_mode`` rises or ``rst_n`` rises, whose first bit is sampled on the first rising edge of ``clk``, with ``spi_cs_n`` low from that edge to the end of the access. Later accesses are undefined until the next ``rst_n``
+   * - soft reset of a transmit or host output port
+     - lasts 64 ``clk`` cycles. The port's stream in the core acts as in functional mode (reset table): the frame that it is sending is cut, a cut return or expedited frame is lost and its pages freed, and a cut sequence-controlled frame stays queued and its session goes back to V(A). No word reaches the port's crossing FIFO in those 64 cycles. The port itself and its FIFO are not reset, and the outputs do not go low, so the words already in the FIFO are sent
+   * - soft reset of a receive or host input port
+     - undefined: the port is not reset, and what its stream takes from the frames at its pins is undefined until the next ``rst_n``
+
+A frame whose last word reached the FIFO before the soft reset is not cut. It leaves whole and starts no go-back. A cut frame never leaves whole: its words that reached the FIFO leave (none or more), and the port then takes the next words that its stream writes as the rest of the same frame. The pins then carry the cut frame's first words and the next frame sent as one frame, with ``txa_start`` once, ``txa_valid`` low in the cycles between the two parts and one CRC over both, so its length exceeds what its FL gives. The frame after that one is sent as usual.
+
+For example, when a session's only queued frame F is sequence-controlled and V(A) is F, a soft reset of its transmit port at any point of F's send leaves F whole at the pins exactly once, alone or after some of its own first words in one joined frame.

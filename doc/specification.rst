@@ -1,9 +1,9 @@
 Leatherback-RFS specification
 =============================
 
-Leatherback-RFS is a relay frame scheduler for an orbiter payload. It sits between the payload's two-channel proximity radio and its downlink controller (the host) and buffers CCSDS Proximity-1 Version-3 transfer frames of up to 1,024 bytes for up to eight surface sessions, in both directions, while passes overlap. Sequence-controlled forward frames stay in the buffer until the surface acknowledges them, and go-back-N resends them from there.
+Leatherback-RFS is a relay frame scheduler for an orbiter payload. It sits between the payload's two-channel proximity radio and its downlink controller (the host) and buffers CCSDS Proximity-1 Version-3 transfer frames of up to 1,024 bytes for up to four surface sessions, in both directions, while passes overlap. Sequence-controlled forward frames stay in the buffer until the surface acknowledges them, and go-back-N resends them from there.
 
-The chip is built in IHP SG13G2 and runs its core at 120 MHz. It holds about 31,000 standard cells and ten SRAM macros, and sits in a CQFP-80 package with 78 pads. What is seen at the pins and registers is given in the interface note (*Leatherback-RFS interface*), and the handshakes between units in *Unit interfaces*. We do not repeat them here.
+The chip is built in IHP SG13G2 and runs its core at 120 MHz. It holds about 41,200 logic cells and ten SRAM macros, and sits in a CQFP-80 package with 78 pads. The plan counted on about 31,000 cells at eight sessions. The trial synthesis gave 52,500 logic cells at eight and 41,200 at four (run record 001), because each session costs about 2,800 cells of queue registers, tracker state, timers and session table. Four is the bottom of the accepted range of 4 to 12 and the value nearest 31,000, so the chip serves four sessions and is planned at about 41,200 logic cells. What is seen at the pins and registers is given in the interface note (*Leatherback-RFS interface*), and the handshakes between units in *Unit interfaces*. We do not repeat them here.
 
 Data flow
 ---------
@@ -436,7 +436,7 @@ Modes
      - free
      - ``scan_clk`` at 20 MHz on all flops
 
-In test mode each domain's clock mux selects ``clk``, and every reset that a register or synchronizer drives is bypassed, so only ``rst_n`` resets flops. Eight scan chains enter on ``host_fwd_data[7:0]`` and leave on ``host_ret_data[7:0]``. Clock gates are forced on by ``scan_en``.
+In test mode each domain's clock mux selects ``clk``, and every reset that a register or synchronizer drives is bypassed, so only ``rst_n`` resets flops. Eight scan chains enter on ``host_fwd_data[7:0]`` and leave on ``host_ret_data[7:0]``. Clock gates are forced on by ``scan_en``. With ``scan_en`` low the chip captures on ``clk``, and what the ports and soft resets then do at the pins is given in the interface note (*Leatherback-RFS interface*, Test mode).
 
 The shift mode's constraints set ``test_mode`` to 1 and leave ``scan_en`` free. Shift paths and capture paths are then both timed on ``scan_clk`` at both corners, including the capture paths between functional clock domains, which all run on ``clk`` in test mode.
 

@@ -32,7 +32,7 @@ Clocks and pins
      - period
      - how the bench uses it
    * - ``clk``
-     - ``+period_ns`` (8.333 ns)
+     - ``+period_ns`` (8.333 ns), 50 ns in test mode
      - core clock; TIME and windows are derived from it (120 cycles a microsecond)
    * - ``host_clk``
      - 20 ns
@@ -47,7 +47,9 @@ Clocks and pins
      - 100 ns
      - runs during accesses, ``spi_cs_n`` high for 250 ns between them, and gives one pulse before the first reset
 
-``test_mode`` and ``scan_en`` stay at 0. ``rst_n`` starts high and is low for 200 ns from 50 ns at the start of each run, and for exactly 100 ns in the chip reset run. Before that first reset the bench raises ``spi_sclk`` once for 20 ns with ``spi_cs_n`` high, as a master does when it talks to another device on the bus. Both give the flops' edge-triggered reset models an edge to act on from a random start (see the gate-level results under *Results*).
+``scan_en`` stays at 0. ``test_mode`` is 0 except in the test mode run, which raises it only while ``clk``, ``host_clk``, ``rxa_clk``, ``rxb_clk`` and ``spi_sclk`` are low, ``spi_cs_n`` is high and every input is idle. The bench then runs ``clk`` at 50 ns and keeps the other four clocks low, because the chip reads only ``clk`` in test mode. Every driver and monitor takes its edges from ``clk`` instead of its own clock. Inputs change at the falling edge, and the transmit and host output pins are sampled there too, since transmit data changes on the rising ``clk`` and ``txa_clk`` is no strobe. The one SPI access that test mode allows is clocked by ``clk`` from its first rising edge, with ``spi_mosi`` changed and ``spi_miso`` sampled at the falling edge. ``test_mode`` falls only while ``rst_n`` is low, and the functional clocks start again with it.
+
+``rst_n`` starts high and is low for 200 ns from 50 ns at the start of each run, and for exactly 100 ns in the chip reset run. In test mode it is low for 150 ns and rises while ``clk`` is low. Before that first reset the bench raises ``spi_sclk`` once for 20 ns with ``spi_cs_n`` high, as a master does when it talks to another device on the bus. Both give the flops' edge-triggered reset models an edge to act on from a random start (see the gate-level results under *Results*).
 
 Runs
 ----
@@ -79,6 +81,8 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
      - One stage for each finding of the protocol models (*Protocol models*, Findings), with the two requests swept against each other cycle by cycle, and the requests that meet in the interface note. M1 raises ``txa_ready`` from 4 core cycles before to 8 after the 48th edge of a FLUSH write that releases the waiting frame. A FLUSH is also written 0 to 12 cycles after an enqueue, and during the release of 30 acknowledged frames of another session. M2 lets the acknowledgement timer go back while the PLCW that acknowledges the frame is on its way. M3 raises ``txa_ready`` 0 to 24 cycles after an acknowledgement with releases pending, and 0 to 16 cycles after a go-back past three releases. M4 resends a lost frame with 127 frames outstanding. P1 meets an enqueue with the grant of the last frame of its queue in both classes, P2 a go-back with the read that moves the send position, and P3 a go-back with the head read after a release, followed by a frame acknowledged on the wire. Last come PLCWs of two sessions on both receive ports within a core cycle or two, and a retransmit request overtaken by a PLCW that acknowledges every frame. Last, session 1 releases 30 acknowledged frames while session 3's PLCW for three frames arrives on the other receive port, from 150 ns before to 600 ns after session 1's, and both sessions must read empty queues. After every stage that releases frames, FREE_PAGES must return to 256.
    * - ``+test=mix +seed=N``
      - The workload's traffic with bad frames mixed in, random gaps, ``host_ret_ready`` at 75% and ``txa_ready`` or ``txb_ready`` dropped for up to 3 us at random. It prints its rate but no figure.
+   * - ``+test=testmode``
+     - Test mode with ``scan_en`` low, each stage after a chip reset and a set-up in functional mode of session 0 on channel A and session 1 on B. Ten frames on the six ports are carried whole, and each takes one ``clk`` cycle per nibble or byte. The one SPI access that test mode allows after ``test_mode`` rises reads ID. After ``rst_n`` in test mode the next allowed access reads session 0's SESS_CFG as 0, a frame for session 0 is dropped, and back in functional mode every register reads its reset value. Then come 64 sweep points, each with its own chip reset and set-up, in which the access is a CONTROL write that resets transmit A and B together. Each port's only frame F (8 and 9 bytes, sequence-controlled, V(A) at F) must leave whole exactly once, alone or after a proper prefix of itself in one joined frame with one CRC over both. Any other shape fails the run. In 29 points F enters the host input 0 to 28 ``clk`` cycles after the first edge. F cannot then leave before the write, so in the other 35 it is taken in functional mode while ``txa_ready`` and ``txb_ready`` are low, and they rise 0 to 34 cycles after the first edge. Between them, the reset meets every cycle from before F's first word leaves the core to after its CRC on both channels. The run checks that span from the pins, with F's first nibble in every cycle of it at some point, and prints how many points gave a joined frame.
 
 The rate figure
 ---------------

@@ -1110,6 +1110,12 @@ package lb_model_pkg;
     bit       host_abort = 0;
     bit       host_stalled = 0;       // a byte was offered and refused last cycle
 
+    // test mode
+    bit       scan = 0;               // every driver and monitor runs on clk
+    realtime  scan_period_ns = 50.0;
+    bit       capture = 0;            // transmit monitors record pins instead of framing
+    fifo #(bit [5:0]) pins[2];        // valid, start and data in each clk cycle
+
     // outputs
     bit       monitor_on = 0;
     bit       chip_in_reset = 1;
@@ -1137,6 +1143,7 @@ package lb_model_pkg;
         rx_q[i] = new;
         plcw_q[i] = new;
         feedback[i] = new;
+        pins[i] = new;
       end
       clear_rate();
       for (int i = 0; i < 3; i++) begin

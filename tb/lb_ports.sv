@@ -6,6 +6,8 @@ module lb_rx_driver #(
   parameter int CHANNEL = 0,
   parameter realtime PHASE_NS = 0.0
 ) (
+  input  logic       hold,              // rx_clk stops at its next low phase
+  input  logic       scan_clk,          // runs only in test mode
   output logic       rx_clk,
   output logic [3:0] rx_data,
   output logic       rx_valid,
@@ -23,7 +25,11 @@ module lb_rx_driver #(
     rx_valid = 0;
     rx_start = 0;
     #(PHASE_NS);
-    forever #(period_ns / 2) rx_clk = ~rx_clk;
+    forever begin
+      #(period_ns / 2);
+      if (!hold || rx_clk)
+        rx_clk = ~rx_clk;
+    end
   end
 
   function automatic burst next_burst();
@@ -44,8 +50,7 @@ module lb_rx_driver #(
   endfunction
 
   // Data changes on the falling edge, half a period from the sampling edge.
-  always @(negedge rx_clk) begin
-    bit [9:0] beat;
+  task automatic step(output bit [9:0] beat);
     if (env == null)
       beat = '0;
     else begin
@@ -66,20 +71,33 @@ module lb_rx_driver #(
         beat = '0;
       env.rx_busy[CHANNEL] = current != null && index < current.beats.size();
     end
-    rx_valid <= beat[9];
-    rx_start <= beat[8];
-    rx_data <= beat[3:0];
     if (env != null && beat[9]) begin
       if (env.measure)
         env.in_driven[CHANNEL]++;
-      env.model.nibble_in(CHANNEL, beat[8], beat[3:0], $realtime + period_ns / 2);
+      env.model.nibble_in(CHANNEL, beat[8], beat[3:0],
+                          $realtime + (env.scan ? env.scan_period_ns : period_ns) / 2);
     end
+  endtask
+
+  // The pins are set in the always blocks. Nonblocking assignments inside a task go
+  // through a run-time queue in Verilator, which is slower.
+  bit [9:0] beat;
+
+  always @(negedge rx_clk) begin
+    step(beat);
+    {rx_valid, rx_start, rx_data} <= {beat[9:8], beat[3:0]};
+  end
+
+  always @(negedge scan_clk) begin
+    step(beat);
+    {rx_valid, rx_start, rx_data} <= {beat[9:8], beat[3:0]};
   end
 endmodule
 
 // HOST INPUT DRIVER
 
 module lb_host_driver (
+  input  logic       scan_clk,
   input  logic       host_clk,
   input  logic       host_fwd_ready,
   output logic [7:0] host_fwd_data,
@@ -102,11 +120,12 @@ module lb_host_driver (
 
   // Outputs and ready are stable at the falling edge. The beat offered at the
   // last falling edge was taken at the rising edge between if ready was high.
-  always @(negedge host_clk) begin
+  task automatic step();
     if (env != null) begin
       if (from_burst && (!offered[9] || ready_seen)) begin
         if (offered[9]) begin
-          env.model.byte_in(PORT_HOST, offered[8], offered[7:0], $realtime - 10.0);
+          env.model.byte_in(PORT_HOST, offered[8], offered[7:0],
+                            $realtime - (env.scan ? env.scan_period_ns / 2 : 10.0));
         end
         index++;
       end
@@ -126,9 +145,17 @@ module lb_host_driver (
       if (offered[9] && env.measure)
         env.in_driven[PORT_HOST]++;
     end
-    host_fwd_valid <= offered[9];
-    host_fwd_start <= offered[8];
-    host_fwd_data <= offered[7:0];
+  endtask
+
+  always @(negedge host_clk) begin
+    step();
+    {host_fwd_valid, host_fwd_start, host_fwd_data} <= offered;
+    ready_seen = host_fwd_ready;
+  end
+
+  always @(negedge scan_clk) begin
+    step();
+    {host_fwd_valid, host_fwd_start, host_fwd_data} <= offered;
     ready_seen = host_fwd_ready;
   end
 endmodule
@@ -138,6 +165,7 @@ endmodule
 module lb_tx_monitor #(
   parameter int CHANNEL = 0
 ) (
+  input logic       scan_clk,
   input logic       tx_clk,
   input logic [3:0] tx_data,
   input logic       tx_valid,
@@ -165,7 +193,8 @@ module lb_tx_monitor #(
   realtime rise_t = -1.0e6;
 
   function automatic bit phase_judged();
-    return env != null && env.monitor_on && !env.chip_in_reset && !env.cut_ok[CHANNEL];
+    return env != null && env.monitor_on && !env.chip_in_reset && !env.cut_ok[CHANNEL]
+           && !env.scan;
   endfunction
 
   always @(tx_data or tx_valid or tx_start) begin
@@ -200,13 +229,16 @@ module lb_tx_monitor #(
     frame.delete();
   endfunction
 
-  always @(posedge tx_clk) begin
+  task automatic sample();
     if (env != null && env.reset_epoch != epoch) begin
       epoch = env.reset_epoch;
       in_frame = 0;
       frame.delete();
     end
-    if (env == null || !env.monitor_on || env.chip_in_reset) begin
+    if (env != null && env.capture) begin
+      env.pins[CHANNEL].push_back({tx_valid, tx_start, tx_data});
+      env.out_busy[CHANNEL] = 0;
+    end else if (env == null || !env.monitor_on || env.chip_in_reset) begin
       in_frame = 0;
       frame.delete();
       if (env != null)
@@ -274,12 +306,22 @@ module lb_tx_monitor #(
       end
       env.out_busy[CHANNEL] = in_frame;
     end
-  end
+  endtask
+
+  // In test mode tx_clk is no strobe. The data changes on the rising clk, so it is
+  // sampled on the falling edge.
+  always @(posedge tx_clk)
+    if (env == null || !env.scan)
+      sample();
+
+  always @(negedge scan_clk)
+    sample();
 endmodule
 
 // HOST OUTPUT MONITOR
 
 module lb_ret_monitor (
+  input  logic       scan_clk,
   input  logic       host_clk,
   input  logic [7:0] host_ret_data,
   input  logic       host_ret_valid,
@@ -299,7 +341,7 @@ module lb_ret_monitor (
   initial host_ret_ready = 0;
 
   // The ready set at a falling edge is taken with the outputs at the next rising edge.
-  always @(negedge host_clk) begin
+  task automatic step();
     if (env == null) begin
       ready = 0;
     end else begin
@@ -347,7 +389,7 @@ module lb_ret_monitor (
             end
             in_frame = 1;
             frame.delete();
-            start_t = $realtime + 10.0;
+            start_t = $realtime + (env.scan ? env.scan_period_ns / 2 : 10.0);
           end
           if (in_frame) begin
             frame.push_back(host_ret_data);
@@ -355,7 +397,8 @@ module lb_ret_monitor (
               header_t header;
               header = get_header(frame);
               if (frame.size() == int'(header.fl) + 5) begin
-                env.model.ret_frame(frame, start_t, $realtime + 10.0);
+                env.model.ret_frame(frame, start_t,
+                                    $realtime + (env.scan ? env.scan_period_ns / 2 : 10.0));
                 env.frames_out[2]++;
                 in_frame = 0;
                 frame.delete();
@@ -367,6 +410,15 @@ module lb_ret_monitor (
         env.out_busy[2] = in_frame;
       end
     end
+  endtask
+
+  always @(negedge host_clk) begin
+    step();
+    host_ret_ready <= ready;
+  end
+
+  always @(negedge scan_clk) begin
+    step();
     host_ret_ready <= ready;
   end
 endmodule

@@ -73,22 +73,31 @@ module leatherback_tb;
     .irq            (irq)
   );
 
+  // In test mode scan_clk is a copy of clk, and the drivers and monitors take their edges
+  // from it. It stays low otherwise.
+  logic clocks_held = 0;              // host and receive clocks stop at their next low phase
+  logic scan_clk = 0;
+
   lb_rx_driver #(.CHANNEL(0), .PHASE_NS(3.0)) u_rxa (
-    .rx_clk(rxa_clk), .rx_data(rxa_data), .rx_valid(rxa_valid), .rx_start(rxa_start));
+    .hold(clocks_held), .scan_clk(scan_clk), .rx_clk(rxa_clk), .rx_data(rxa_data),
+    .rx_valid(rxa_valid), .rx_start(rxa_start));
   lb_rx_driver #(.CHANNEL(1), .PHASE_NS(11.3)) u_rxb (
-    .rx_clk(rxb_clk), .rx_data(rxb_data), .rx_valid(rxb_valid), .rx_start(rxb_start));
+    .hold(clocks_held), .scan_clk(scan_clk), .rx_clk(rxb_clk), .rx_data(rxb_data),
+    .rx_valid(rxb_valid), .rx_start(rxb_start));
   lb_host_driver u_host (
-    .host_clk(host_clk), .host_fwd_ready(host_fwd_ready), .host_fwd_data(host_fwd_data),
-    .host_fwd_valid(host_fwd_valid), .host_fwd_start(host_fwd_start));
+    .scan_clk(scan_clk), .host_clk(host_clk), .host_fwd_ready(host_fwd_ready),
+    .host_fwd_data(host_fwd_data), .host_fwd_valid(host_fwd_valid),
+    .host_fwd_start(host_fwd_start));
   lb_tx_monitor #(.CHANNEL(0)) u_txa_mon (
-    .tx_clk(txa_clk), .tx_data(txa_data), .tx_valid(txa_valid), .tx_start(txa_start),
-    .tx_ready(txa_ready));
+    .scan_clk(scan_clk), .tx_clk(txa_clk), .tx_data(txa_data), .tx_valid(txa_valid),
+    .tx_start(txa_start), .tx_ready(txa_ready));
   lb_tx_monitor #(.CHANNEL(1)) u_txb_mon (
-    .tx_clk(txb_clk), .tx_data(txb_data), .tx_valid(txb_valid), .tx_start(txb_start),
-    .tx_ready(txb_ready));
+    .scan_clk(scan_clk), .tx_clk(txb_clk), .tx_data(txb_data), .tx_valid(txb_valid),
+    .tx_start(txb_start), .tx_ready(txb_ready));
   lb_ret_monitor u_ret_mon (
-    .host_clk(host_clk), .host_ret_data(host_ret_data), .host_ret_valid(host_ret_valid),
-    .host_ret_start(host_ret_start), .host_ret_ready(host_ret_ready));
+    .scan_clk(scan_clk), .host_clk(host_clk), .host_ret_data(host_ret_data),
+    .host_ret_valid(host_ret_valid), .host_ret_start(host_ret_start),
+    .host_ret_ready(host_ret_ready));
 
   // CLOCKS
 
@@ -101,15 +110,25 @@ module leatherback_tb;
   localparam bit [9:0] SCID_UNKNOWN = 10'h3FF;
   localparam bit [31:0] WINDOW_END_OPEN = 32'hFFFF_FFFF;
 
+  bit clk_held = 0;                   // test mode drives clk from its run
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     #1;
-    forever #(period_ns / 2) clk = ~clk;
+    forever begin
+      #(period_ns / 2);
+      if (!clk_held)
+        clk = ~clk;
+    end
   end
 
   initial begin
     #7;
-    forever #10 host_clk = ~host_clk;
+    forever begin
+      #10;
+      if (!clocks_held || host_clk)
+        host_clk = ~host_clk;
+    end
   end
 
   // SPI MASTER
@@ -217,7 +236,9 @@ module leatherback_tb;
     env.plcw_scid[s] = SCID[s];
   endtask
 
-  task automatic chip_reset(realtime low_ns);
+  // With leave_test set, test_mode falls while rst_n is low and the functional clocks
+  // start again. The scan clock must already have stopped low.
+  task automatic chip_reset(realtime low_ns, bit leave_test = 0);
     env.chip_in_reset = 1;
     for (int i = 0; i < 3; i++)
       env.cut_ok[i] = 1;
@@ -228,6 +249,14 @@ module leatherback_tb;
     env.rx_abort[0] = 1;
     env.rx_abort[1] = 1;
     env.host_abort = 1;
+    if (leave_test) begin
+      #(10.0);
+      test_mode = 0;
+      env.scan = 0;
+      env.capture = 0;
+      clk_held = 0;
+      clocks_held = 0;
+    end
     #(low_ns);
     rst_n = 1;
     model.time_zero = $realtime + 3 * period_ns;
@@ -2425,12 +2454,370 @@ module leatherback_tb;
     check_all("models");
   endtask
 
+  // RUN: TEST MODE
+
+  localparam int SCAN_READY_LAST = 34;
+  localparam int SCAN_OFFSET_LAST = 28;
+  localparam int SCAN_WAIT = 180;         // clk cycles of each sweep point
+  localparam int SCAN_LENGTH[2] = '{8, 9};
+
+  bit scan_running = 0;
+  int scan_alone[2];
+  int scan_joined[2];
+  int scan_prefix_min[2];
+  int scan_prefix_max[2];
+  bit scan_start_seen[2][SCAN_WAIT];  // first nibble cycles of F before the reset ended
+  bit scan_after_crc[2];              // F ended before the write
+  bit scan_after_reset[2];            // F started after the reset ended
+
+  task automatic scan_clock();
+    scan_running = 1;
+    while (scan_running) begin
+      #(env.scan_period_ns / 2);
+      clk = 1;
+      scan_clk = 1;
+      #(env.scan_period_ns / 2);
+      clk = 0;
+      scan_clk = 0;
+    end
+  endtask
+
+  task automatic stop_scan_clock();
+    scan_running = 0;
+    #(env.scan_period_ns);
+  endtask
+
+  // Every clock stops low before test_mode rises, and clk then runs at the scan period
+  // from half a period later. The inputs must be idle.
+  task automatic enter_test_mode();
+    clocks_held = 1;
+    @(negedge clk);
+    clk_held = 1;
+    while (host_clk || rxa_clk || rxb_clk)
+      #(1.0);
+    #(5.0);
+    if (spi_sclk !== 1'b0 || spi_cs_n !== 1'b1 || !env.inputs_idle())
+      model.err("test mode entered with the SPI or an input busy");
+    test_mode = 1;
+    env.scan = 1;
+    #(5.0);
+  endtask
+
+  // The one access that test mode allows after test_mode or rst_n rises. Its first bit
+  // is taken at the first rising clk, so the task must start while clk is low. The
+  // master changes spi_mosi and samples spi_miso on the falling edge.
+  task automatic scan_access(input bit [7:0] command, input bit [7:0] addr,
+                             input bit [31:0] data, output bit [31:0] read_data);
+    bit reading = command[7];
+    bit [55:0] stream = {command, addr, reading ? 32'h0 : data, 8'h00};
+    read_data = 0;
+    spi_cs_n = 0;
+    for (int k = 1; k <= (reading ? 56 : 48); k++) begin
+      spi_mosi = stream[56 - k];
+      @(posedge clk);
+      if (k == 48 && !reading) begin
+        last_write_t = $realtime;
+        model.reg_write(addr, data, $realtime);
+      end
+      @(negedge clk);
+      if (reading && k >= 24 && k <= 55)
+        read_data[55 - k] = spi_miso;
+    end
+    spi_cs_n = 1;
+    spi_mosi = 0;
+  endtask
+
+  // rst_n in test mode falls and rises while clk is low.
+  task automatic scan_reset();
+    @(negedge clk);
+    #(5.0);
+    env.chip_in_reset = 1;
+    rst_n = 0;
+    env.reset_epoch++;
+    model.reset_all();
+    env.flush_inputs();
+    repeat (3)
+      @(negedge clk);
+    #(5.0);
+    rst_n = 1;
+    model.time_zero = $realtime;
+    env.chip_in_reset = 0;
+  endtask
+
+  task automatic open_session(int s, bit channel);
+    write_reg(sess_reg(s, SESS_WIN_END), WINDOW_END_OPEN);
+    write_reg(sess_reg(s, SESS_CFG), {16'h0, 1'b1, 2'b0, channel, 2'b0, SCID[s]});
+    env.plcw_scid[s] = SCID[s];
+  endtask
+
+  // Frames on every port in test mode, one nibble or byte per clk cycle, then rst_n in
+  // test mode. The access after test_mode rises reads ID, the one after rst_n rises a
+  // register that the set-up wrote.
+  task automatic scan_traffic();
+    bit [31:0] value;
+    realtime t_entry;
+    open_session(0, 0);
+    open_session(1, 1);
+    write_reg(REG_FWD_QUOTA, 200);
+    write_reg(REG_IRQ_ENABLE, 32'h0001_0003);
+    model.log_enable = 1;
+    enter_test_mode();
+    t_entry = $realtime;
+    for (int n = 0; n < 4; n++) begin
+      send_host(data_frame(SCID[n % 2], 0, 8'(n / 2), 8 + 7 * n));
+      send_rx(n % 2, data_frame(SCID[n % 2], 1'(n / 2), 0, 12 + 5 * n));
+    end
+    send_host(data_frame(SCID[1], 1, 0, 30));
+    send_rx(0, data_frame(SCID[1], 0, 0, 40));
+    fork
+      scan_clock();
+    join_none
+    scan_access({1'b1, 7'($urandom)}, REG_ID, 0, value);
+    if (value !== ID_VALUE)
+      model.err($sformatf("test mode: ID reads %08x, expected %08x", value, ID_VALUE));
+    wait_quiet(60.0, "test mode traffic");
+
+    // one word per clk cycle at every output
+    for (int port = 0; port < 3; port++)
+      for (int i = 0; i < model.out_log[port].size(); i++) begin
+        out_rec rec = model.out_log[port].at(i);
+        realtime span = (port < 2 ? 2 * rec.length - 1 : rec.length - 1) * env.scan_period_ns;
+        if (rec.start_t < t_entry)
+          continue;
+        if (rec.end_t - rec.start_t < span - 0.1 || rec.end_t - rec.start_t > span + 0.1)
+          model.err($sformatf("test mode: %s frame of %0d bytes took %0.1f ns, expected %0.1f ns",
+                              port_name(port), rec.length, rec.end_t - rec.start_t, span));
+      end
+    if (model.out_log[0].size() != 2 || model.out_log[1].size() != 3 || model.out_log[2].size() != 5)
+      model.err($sformatf("test mode: %0d, %0d and %0d frames on txa, txb and the host output",
+                          model.out_log[0].size(), model.out_log[1].size(), model.out_log[2].size()));
+    model.log_enable = 0;
+
+    // sequence-controlled frames are still held when rst_n falls
+    scan_reset();
+    scan_access({1'b1, 7'($urandom)}, sess_reg(0, SESS_CFG), 0, value);
+    if (value !== 0)
+      model.err($sformatf("test mode: SESS_CFG of session 0 reads %08x after rst_n", value));
+    send_host(data_frame(SCID[0], 1, 0, 20));
+    repeat (100)
+      @(negedge clk);
+    if (!env.inputs_idle() || !env.outputs_idle())
+      model.err("test mode: ports busy after rst_n");
+    stop_scan_clock();
+    chip_reset(200.0, 1);
+    #(1000.0);
+    check_reset_values("after test mode");
+  endtask
+
+  task automatic check_reset_values(string where);
+    expect_reg(REG_ID, ID_VALUE, where);
+    expect_reg(REG_CONTROL, 0, where);
+    expect_reg(REG_IRQ_STATUS, 0, where);
+    expect_reg(REG_IRQ_ENABLE, 0, where);
+    expect_reg(REG_HOST_RESERVE, 48, where);
+    expect_reg(REG_FWD_QUOTA, 104, where);
+    expect_reg(REG_REUSE_LIMIT, 3, where);
+    expect_reg(REG_FREE_PAGES, 256, where);
+    for (int i = 0; i < 16; i++)
+      expect_reg(REG_COUNTERS + 8'(i), 0, where);
+    for (int s = 0; s < NUM_SESSIONS; s++) begin
+      expect_reg(sess_reg(s, SESS_CFG), 0, where);
+      expect_reg(sess_reg(s, SESS_WIN_START), 0, where);
+      expect_reg(sess_reg(s, SESS_WIN_END), 0, where);
+      expect_reg(sess_reg(s, SESS_TIMERS), TIMERS_RESET, where);
+      expect_reg(sess_reg(s, SESS_SEQ_STATUS), 0, where);
+      expect_reg(sess_reg(s, SESS_QUEUE_STATUS), 0, where);
+      expect_reg(sess_reg(s, SESS_FWD_PAGES), 0, where);
+    end
+  endtask
+
+  // The pins of one transmit channel after a soft reset met frame f: f alone, or a
+  // joined frame of a proper prefix of f, a gap, f again and one CRC over both.
+  function automatic void check_scan_pins(int ch, bytes_t f, string point);
+    string where = $sformatf("test mode, %s: %s", point, port_name(ch));
+    bytes_t first;
+    bytes_t second;
+    bytes_t seen;
+    bit [3:0] high = 0;
+    int nibbles[2];
+    int segments = 0;
+    int starts = 0;
+    bit misplaced = 0;
+    bit last_valid = 0;
+    bytes_t body;
+    bytes_t joined;
+    bit [31:0] crc;
+    int first_cycle = -1;
+    int last_cycle = -1;
+    for (int i = 0; i < env.pins[ch].size(); i++) begin
+      bit [5:0] beat = env.pins[ch].at(i);
+      if (beat[5]) begin
+        if (first_cycle < 0)
+          first_cycle = i + 1;
+        last_cycle = i + 1;
+        if (!last_valid)
+          segments++;
+        if (beat[4]) begin
+          starts++;
+          if (segments != 1 || nibbles[0] != 0)
+            misplaced = 1;
+        end
+        if (segments <= 2) begin
+          if (nibbles[segments - 1] % 2 == 0)
+            high = beat[3:0];
+          else if (segments == 1)
+            first.push_back({high, beat[3:0]});
+          else
+            second.push_back({high, beat[3:0]});
+          nibbles[segments - 1]++;
+        end
+      end
+      last_valid = beat[5];
+    end
+    for (int i = 0; i < f.size() - 4; i++)
+      body.push_back(f[i]);
+    model.note($sformatf("%s: valid in cycles %0d to %0d, %0d parts, write at cycle 48", where,
+                         first_cycle, last_cycle, segments));
+    if (first_cycle > 0 && first_cycle < 48 + 64)
+      scan_start_seen[ch][first_cycle] = 1;
+    if (segments == 1 && last_cycle < 48)
+      scan_after_crc[ch] = 1;
+    if (segments == 1 && first_cycle > 48 + 64)
+      scan_after_reset[ch] = 1;
+
+    if (segments == 0) begin
+      model.err($sformatf("%s: frame %s lost", where, hex_bytes(f)));
+      return;
+    end
+    if (segments == 2 && first == f && second == f) begin
+      model.err($sformatf("%s: frame %s whole twice", where, hex_bytes(f, 40)));
+      return;
+    end
+    if (starts != 1 || misplaced || segments > 2 || nibbles[0] % 2 || nibbles[segments - 1] % 2) begin
+      model.err($sformatf("%s: %0d starts in %0d parts of %0d and %0d nibbles (%s then %s), expected %s once",
+                          where, starts, segments, nibbles[0], nibbles[1], hex_bytes(first, 40),
+                          hex_bytes(second, 40), hex_bytes(f, 40)));
+      return;
+    end
+    if (segments == 1) begin
+      if (first != f)
+        model.err($sformatf("%s: %s, expected %s", where, hex_bytes(first, 40), hex_bytes(f, 40)));
+      scan_alone[ch]++;
+      return;
+    end
+
+    seen = first;
+    foreach (second[i])
+      seen.push_back(second[i]);
+    joined = first;
+    foreach (body[i])
+      joined.push_back(body[i]);
+    crc = crc32(joined, joined.size());
+    for (int i = 3; i >= 0; i--)
+      joined.push_back(crc[i*8 +: 8]);
+    if (first.size() >= body.size() || !same_prefix(body, first, first.size())
+        || seen != joined) begin
+      model.err($sformatf("%s: joined frame %s then %s, expected a prefix of %s, then it whole with one CRC",
+                          where, hex_bytes(first, 40), hex_bytes(second, 40), hex_bytes(f, 40)));
+      return;
+    end
+    scan_joined[ch]++;
+    if (first.size() < scan_prefix_min[ch])
+      scan_prefix_min[ch] = first.size();
+    if (first.size() > scan_prefix_max[ch])
+      scan_prefix_max[ch] = first.size();
+  endfunction
+
+  // One sweep point: a functional set-up, test mode, and a soft reset of both transmit
+  // ports by the one SPI access while each port's only frame F is on its way out. F
+  // enters the host input offset clk cycles after the first edge. With held set, F is
+  // taken in functional mode while txa_ready and txb_ready are low, and they rise
+  // offset cycles after the first edge, so that F can leave before the write.
+  task automatic scan_soft_reset(int offset, bit held);
+    bytes_t frames[2];
+    bit [31:0] unused;
+    open_session(0, 0);
+    open_session(1, 1);
+    for (int ch = 0; ch < 2; ch++) begin
+      frames[ch] = data_frame(SCID[ch], 0, 0, SCAN_LENGTH[ch]);
+      env.pins[ch].clear();
+    end
+    if (held) begin
+      set_tx_ready(0, 0);
+      set_tx_ready(1, 0);
+      send_host(frames[0]);
+      send_host(frames[1]);
+      wait_inputs(10.0);
+    end
+    enter_test_mode();
+    if (!held) begin
+      send_host(frames[0], offset);
+      send_host(frames[1]);
+    end
+    env.capture = 1;
+    fork
+      scan_clock();
+    join_none
+    fork
+      scan_access({1'b0, 7'($urandom)}, REG_CONTROL, 32'h18, unused);
+      if (held) begin
+        repeat (offset)
+          @(negedge clk);
+        set_tx_ready(0, 1);
+        set_tx_ready(1, 1);
+      end
+    join
+    repeat (SCAN_WAIT - 48)
+      @(negedge clk);
+    for (int ch = 0; ch < 2; ch++)
+      check_scan_pins(ch, frames[ch], held ? $sformatf("ready at %0d", offset)
+                                            : $sformatf("offset %0d", offset));
+    stop_scan_clock();
+    chip_reset(200.0, 1);
+    #(100.0);
+  endtask
+
+  task automatic run_testmode();
+    scan_traffic();
+    for (int ch = 0; ch < 2; ch++) begin
+      scan_alone[ch] = 0;
+      scan_joined[ch] = 0;
+      scan_prefix_min[ch] = 1_000_000;
+      scan_prefix_max[ch] = 0;
+    end
+    for (int offset = 0; offset <= SCAN_READY_LAST; offset++)
+      scan_soft_reset(offset, 1);
+    for (int offset = 0; offset <= SCAN_OFFSET_LAST; offset++)
+      scan_soft_reset(offset, 0);
+    for (int ch = 0; ch < 2; ch++)
+      $display("test mode %s: %0d sweep points with the frame alone, %0d joined (first part %0d to %0d bytes)",
+               port_name(ch), scan_alone[ch], scan_joined[ch], scan_prefix_min[ch], scan_prefix_max[ch]);
+
+    // The sweep is one cycle apart from F leaving before the write to F held past the reset.
+    for (int ch = 0; ch < 2; ch++) begin
+      int first = -1;
+      int last = -1;
+      for (int c = 0; c < SCAN_WAIT; c++)
+        if (scan_start_seen[ch][c]) begin
+          if (first < 0)
+            first = c;
+          last = c;
+        end
+      for (int c = first; c >= 0 && c <= last; c++)
+        if (!scan_start_seen[ch][c])
+          model.err($sformatf("test mode %s: no sweep point with F starting in cycle %0d", port_name(ch), c));
+      if (!scan_after_crc[ch] || !scan_after_reset[ch] || scan_joined[ch] == 0)
+        model.err($sformatf("test mode %s: the sweep misses a case (after the CRC %0d, after the reset %0d, joined %0d)",
+                            port_name(ch), scan_after_crc[ch], scan_after_reset[ch], scan_joined[ch]));
+    end
+  endtask
+
   // RUNS
 
   // Every run is a process of its own, so that each becomes a C++ function of its own.
   // One process holding all the runs made a function that took most of the build time.
-  localparam string RUN_NAMES[10] = '{"workload", "mix", "gobackn", "errors", "buffer", "windows",
-                                      "spi", "softreset", "chipreset", "models"};
+  localparam string RUN_NAMES[11] = '{"workload", "mix", "gobackn", "errors", "buffer", "windows",
+                                      "spi", "softreset", "chipreset", "models", "testmode"};
   event run_start;
   bit   run_over = 0;
 
@@ -2444,6 +2831,7 @@ module leatherback_tb;
   initial begin @(run_start); if (test_name == "softreset") begin run_softreset(); run_over = 1; end end
   initial begin @(run_start); if (test_name == "chipreset") begin run_chipreset(); run_over = 1; end end
   initial begin @(run_start); if (test_name == "models")    begin run_models();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "testmode")  begin run_testmode();  run_over = 1; end end
 
   // GRANT TO FIRST WORD
 

@@ -11,8 +11,8 @@ shift 2
 extra="$*"
 mkdir -p "$out"
 
-# SIGNOFF'S OWN BUILD, WITH THE MONITORS BOUND IN
-sed -e "s|--Mdir [^ ]*|--Mdir $out/obj|" -e "s|\$| $PWD/tb/lb_first_word_bind.sv|" \
+# SIGNOFF'S OWN BUILD, WITH THE MONITORS AND FIFO CHECKS BOUND IN
+sed -e "s|--Mdir [^ ]*|--Mdir $out/obj|" -e "s|\$| $PWD/tb/lb_fifo_word_check.sv $PWD/tb/lb_first_word_bind.sv|" \
   "$given/build.log.cmd" > "$out/build.cmd"
 bash "$out/build.cmd" > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1
@@ -28,13 +28,16 @@ xargs -P 4 -I {} -d '\n' sh -c '
 ' < "$out/runs.txt"
 
 # VERDICT
-# Every run must end in BENCH PASS, and every run that carried frames must
-# print its figure.
+# Every run must end in BENCH PASS with no BENCH FAIL from a bound check, and
+# every run that carried frames must print its figure.
 status=0
 while read -r run; do
   name=$(echo "$run" | sed -e "s/+//g" -e "s/ /,/g")
   if ! grep -q "^BENCH PASS" "$out/$name.log"; then
     echo "FIRST WORD FAIL: $run did not pass"
+    status=1
+  elif grep -q "^BENCH FAIL" "$out/$name.log"; then
+    echo "FIRST WORD FAIL: $run: $(grep -m 1 "^BENCH FAIL" "$out/$name.log")"
     status=1
   elif grep -Eq "^first word +[a-z_]+ +[1-9][0-9]* clear" "$out/$name.log" &&
        ! grep -q "^FIGURE first_word_cycles" "$out/$name.log"; then

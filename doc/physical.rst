@@ -163,7 +163,7 @@ Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`
 
 - The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean. In run 018 all 40 gates moved, the spread of ``clk_core`` arrivals at this step fell from 1.32 to 0.90 ns (5th to 95th percentile) and hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early instead (``u_regs.g_session[3]``'s gates, 0.88 ns ahead of ``u_tracker`` at the fast corner), so the move needs a bound.
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
-- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival, but by 1.0 ns at most at this step, because it is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. From this step to the extracted layout the latencies of run 017 grew by a factor of 1.18, and the shift-mode mean lay 0.3 ns after the ``clk_core`` mean, so 1.0 ns here was to come to about 1.5 ns at sign-off. In run 018 the divider led by 0.95 ns at this step and by 1.94 ns at sign-off, so sign-off's configuration lists it as a register clocked apart for pin timing (``[[timing.offset]]``). Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
+- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival. Up to run 026 the lead was held to 1.0 ns at this step, because the divider is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. In run 018 the divider led by 0.95 ns at this step and by 1.94 ns at sign-off, so sign-off's configuration lists it as a register clocked apart for pin timing (``[[timing.offset]]``), and that limit no longer binds it. In run 026 a lead of 1.10 ns here (``FLW-0749`` warns above 1.1 ns) left ``clk_half`` 0.96 ns behind ``clk_core`` at the flops of the extracted layout, and the radio ready path into the scheduler was 0.43 ns short once it was timed with clock latency (Port budgets of the core). From run 027 the divider leads by up to 1.5 ns at this step. The cost is as much hold at the transmit pins (1.92 ns of margin in run 026). The removal check at the transmit reset synchronizers would lose as much too, but their reset input is bounded as a crossing instead (Port budgets of the core). In trial 027a, whose constraints still timed it, the tree step's hold repair read -1.41 ns there with both corners loaded, where ``clk_half`` up to the divider takes the slow corner's delays (1.12 ns of clock-to-output at the divider at the fast corner). From this step on, the divider's tree is kept from every repair (``flow/divider_tree.tcl``, ``FLW-0774``), and the next scan flop's input, which hangs on a leaf of the tree, has a buffer of its own (``divider_branch_N``) where hold repair puts its delay. Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
 
 Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 
@@ -218,6 +218,88 @@ Run 004 placed the four-session core on this outline with the grid, scan order a
 The worst setup misses are on ``clk_core``. Most start at ``u_ingress_host.plcw_session[0]`` and run through the host stream's comparison with the expected sequence number (``seq_now``), its enqueue request, the queue manager's acknowledgement and ``seq_accept`` into ``u_tracker.expect_seq``, about 37 cells and 7.87 ns. The other runs from ``u_buffer.u_free_list.freed_q`` into ``bank_key`` (-0.120 ns). At 1.6% of the period the worst is inside the placement target of about 5%.
 
 ``repair_design`` takes about 12 minutes of the run under the 0.75 ns transition limit, against 21 seconds under the kit's default. The timing repair also inserts 527 hold buffers, the worst misses on SRAM data inputs, because the SRAM clock offset does not exist before the clock tree.
+
+Timing-driven placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow places with ``GPL_TIMING_DRIVEN = 0``. We ran the global placement step once more with the timing mode on (trial 027p), from run 026's ``3_2_place_iop.odb`` and with the other settings of ``flow/core.mk``::
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/core.mk WORK_HOME=build/core \
+     do-3_3_place_gp GPL_TIMING_DRIVEN=1 NUM_CORES=4
+
+It still aborts, after 3 min 19 s. The placer reaches its first timing-driven pass at iteration 300 (overflow 0.63) and keeps the changes of ``repair_design`` (6,187 buffers). The abort comes in the rebuffering that follows, when the timer searches required times::
+
+   [WARNING RSZ-2006] failed to trace timing path for load txa_clk when buffering output6214/X
+   [WARNING RSZ-2006] failed to trace timing path for load txb_clk when buffering output6221/X
+   /usr/include/c++/14/bits/stl_vector.h:1130: ... [with _Tp = sta::Delay; ...]: Assertion '__n < this->size()' failed.
+   Signal 6 received
+    6# sta::RequiredCmp::requiredsSave(sta::Vertex*, sta::StaState const*)
+    9# sta::Search::findRequireds(int)
+   10# rsz::Rebuffer::fullyRebuffer(sta::Pin*)
+   11# rsz::Resizer::findResizeSlacks(bool)
+   12# gpl::TimingBase::executeTimingDriven(bool)
+
+The trigger is a generated clock on an output port that is driven through a buffer, which is how ``txa_fwd`` and ``txb_fwd`` sit on ``txa_clk`` and ``txb_clk``. The SRAM views and the rest of the SDC are not needed. Saved as ``gpl_timing_repro.tcl`` and run from the repository root with ``openroad -no_init -no_splash -exit -threads 4 gpl_timing_repro.tcl``, the script below gives the same warning, assertion and stack after 38 s::
+
+   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_db build/core/results/ihp-sg13g2/leatherback_core/base/3_2_place_iop.odb
+   create_clock -name clk_core -period 8.333 [get_ports clk]
+   create_generated_clock -name txa_fwd -source [get_ports clk] -edges {4 6 8} [get_ports txa_clk]
+   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.38e-4
+   buffer_ports
+   global_placement -density 0.6 -timing_driven
+
+.. list-table:: Timing-driven global placement
+   :header-rows: 1
+
+   * - run
+     - threads
+     - result
+   * - flow step as above
+     - 4
+     - aborted in pass 1 (3:19)
+   * - script above
+     - 4
+     - aborted in pass 1 (0:38)
+   * - script without the generated clock
+     - 2
+     - completed (1:45)
+   * - both clocks of the script with the SRAM views, without ``buffer_ports``
+     - 2
+     - aborted in pass 2, after ``repair_design`` had put ``wire9668`` in front of ``txa_clk``
+   * - full SDC and SRAM views without ``txa_fwd`` and ``txb_fwd``
+     - 2
+     - completed (5:02)
+   * - flow step with ``set_dont_touch`` on the nets ``txa_clk`` and ``txb_clk`` (``PRE_GLOBAL_PLACE_TCL``)
+     - 2
+     - placement completed (439 s), then ``flow/scan_stitch.tcl`` stopped
+
+The dont-touch leaves both forwarded clocks without a port buffer, and the placement then completes. ``flow/scan_stitch.tcl`` stops on it because the kept repair puts buffers on SRAM outputs::
+
+   [ERROR FLW-0764] u_queue.u_link.u_table.u_macro/A_DOUT[12] drives place27605/A (sg13g2_buf_2), not a register input.
+
+The same step with that hook left out (4 threads, 6:01) was timed on placement parasitics with the floorplan SDC. Because it already contains ``repair_design``, it is set against the flow's ``3_4_place_resized.odb`` below. The scan chains and lockup latches are missing from it, so the figures only show the trend.
+
+.. list-table:: Placement timing
+   :header-rows: 1
+
+   * - figure
+     - flow, ``3_4_place_resized.odb``
+     - timing mode, after global placement
+   * - setup WNS, slow (ns)
+     - -4.428
+     - -2.292
+   * - setup TNS, slow (ns)
+     - -2,860.7
+     - -219.3
+   * - hold WNS, fast (ns)
+     - -0.652
+     - -0.643
+   * - utilization
+     - 59%
+     - 58%
+
+The timing mode stays off. Turning it on would need the forwarded clock nets kept from the resizer and a ``flow/scan_stitch.tcl`` that accepts a buffer on an SRAM output. Neither was tried beyond global placement.
 
 Port budgets of the core
 ------------------------
@@ -294,9 +376,45 @@ Maxima are rounded up and minima down to 0.05 ns.
      - 0.0, 20.0
      - 1.15, 24.55
 
-The host output path keeps 20 - 12.55 = 7.45 ns inside the core. ``rst_n``, ``txa_ready`` and ``txb_ready`` are asynchronous and end in synchronizers, and ``irq`` is a level. Each is bounded by ``set_max_delay`` of one core period without a hold check. The chip's shift mode budgets follow the tester timing of the specification. The core's shift budgets still date from an earlier allowance of 2 to 20 ns and are to be derived again from it.
+The host output path keeps 20 - 12.55 = 7.45 ns inside the core. ``rst_n``, ``txa_ready`` and ``txb_ready`` are asynchronous and end in synchronizers, and ``irq`` is a level. Each is bounded by ``set_max_delay`` of one core period without a hold check. In shift mode both levels start from the tester timing of the specification, and the core's budgets add the same pad and wire allowances as in functional mode (the last three rows of the table).
 
 Inside the core, every crossing between unrelated clocks ends in a two-flop synchronizer or on a FIFO word that one qualifies. Each is bounded by the faster clock's period, which keeps the bits of a Gray pointer within one cycle of each other, and has no hold check.
+
+``clk_half`` is made from ``clk_core``, so the paths between the two are timed as synchronous, with clock latency, at every corner. The exceptions are the transmit FIFOs' own crossing and the reset inputs of the transmit reset synchronizers, which release their reset on their own clock as every reset synchronizer does, and both are bounded like the crossings above. Test mode runs both on ``scan_clk``, so ``shift`` times all of them as one clock. The chip sees ``clk_half`` only at the transmit outputs, whose multicycle is given under the chip's constraints, and flat timing applies the same split as the core.
+
+.. list-table:: Paths between ``clk_core`` and ``clk_half`` in ``func`` (run 026's layout, slow and fast corners)
+   :header-rows: 1
+
+   * - from, to
+     - paths
+     - timing
+     - run 026, with latency
+   * - ``port_enable`` to the transmit reset synchronizers
+     - 4
+     - 8.333 ns without latency, no removal check
+     - recovery +6.05 ns, removal +0.09 ns (fast)
+   * - FIFO write pointer to its synchronizer on ``clk_half``
+     - 8
+     - 8.333 ns without latency, no hold
+     - setup +6.25 ns
+   * - FIFO words to the transmit hold register
+     - 70
+     - 8.333 ns without latency, no hold
+     - setup +3.73 ns
+   * - FIFO read pointer to its synchronizer on ``clk_core``
+     - 8
+     - 8.333 ns without latency, no hold
+     - setup +6.12 ns
+   * - radio ready synchronizer (``u_ready_sync``) to the scheduler and egress streams
+     - 62
+     - synchronous
+     - setup -0.43 ns (slow), hold +0.88 ns (fast)
+   * - scan inputs of flops behind the chains' lockup latches
+     - 176
+     - synchronous
+     - setup +3.02 ns, hold +0.26 ns (fast)
+
+A FIFO word is written with its write pointer and read only once the pointer has passed the two flops of ``u_wr_sync``, at least two ``clk_half`` cycles later, and it is written again only after the read pointer has come back through ``u_rd_sync``. Hold on the word paths therefore cannot fail, and their bound without latency keeps the words well ahead of their read. The bench checks both intervals in every run, with ``tb/lb_fifo_word_check.sv`` bound into each crossing FIFO (``make first-word``). The ready path, bounded without latency until run 026, was 0.43 ns short once timed with ``clk_half``'s 0.96 ns of extra latency, so the divider is now clocked earlier (Clocks) and the flow repairs the path as any other.
 
 Flow
 ----
@@ -370,13 +488,13 @@ The repair at global routing works on the global router's parasitics, which read
 
 Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed beside it after placement (``flow/place.tcl``), and the core's abstract gives its diffusion area on the pin. At the chip the wires from the pads reach the core's pins on Metal3 and Metal4 over up to 730 um, and without the diode the antenna rule counted them against the gate area inside the core alone (the receive B data inputs at a cumulative ratio of 513 against 200 in the chip around run 017).
 
-The placer's timing mode is off. With it on, global placement aborted in the timer's required-time search (an assertion in ``RequiredCmp::requiredsSave``, run fpA of record 016), so timing is repaired after placement instead.
+The placer's timing mode is off, because global placement aborts with it in the timer's required-time search (run fpA of record 016, and trial 027p under Placement), so timing is repaired after placement instead.
 
 The ECO stage (``make core-eco``) runs on the routed and filled database in five sessions of its own, and ``make core-final`` finishes the database that it writes.
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
 - ``flow/eco_shift.tcl`` first leads every clock load still over the 0.20 ns clock-path limit on those parasitics as the tree step does (``flow/clock_paths.tcl``), with no unbuffered stretch over 300 um. The net into the ``clk_half`` gate and its clone counts as a clock net here, though the timer treats it as data. It then repairs hold on the shift constraints alone with those parasitics, since a moved clock changes hold in test mode too. It adds buffers and delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split or that the clock step changed. In trial 025b the step ran in ``flow/eco.tcl``, after the shift repair, and the shortened net from the ``clk_half`` divider to the next scan flop missed hold in shift mode by 0.029 ns (record 025).
-- Ahead of its hold repair, ``flow/eco_shift.tcl`` also walks the ``clk_half`` divider's tree to the gates (``flow/divider_tree.tcl``). The next flop of the divider's scan chain takes its scan input from a leaf of that tree, and a hold repair for that input puts its delay cell on the divider's output, in the clock of every transmit flop (runs 025 and 026, record 026). The step removes such a cell, gives the scan input a buffer of its own and keeps the tree's nets from the hold and setup repairs of both sessions, so that the delay goes on the branch.
+- Ahead of its hold repair, ``flow/eco_shift.tcl`` also walks the ``clk_half`` divider's tree to the gates (``flow/divider_tree.tcl``). The next flop of the divider's scan chain takes its scan input from a leaf of that tree, and a hold repair for that input puts its delay cell on the divider's output, in the clock of every transmit flop (runs 025 and 026, record 026). From run 027 the tree step already gives that input its buffer and keeps the tree from the repairs up to routing, so the ECO's walk should find no delay cell and says so (``FLW-0773``). It still removes one that it finds, buffers any data load left on the tree and keeps the tree's nets from the hold and setup repairs of both sessions.
 - ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks and the counts of slew, capacitance and fanout violations in ``5_route_eco.txt``. A second pass of all five sessions runs on ``5_route.odb`` when that file shows a hold miss or any such violation, since the nets that the clock step changed keep their old parasitics until they are routed (run 025), and an antenna diode can take a net over its fanout limit (trial 026a).
@@ -389,3 +507,50 @@ Fill
 The core fills its own layout (``make core-fill``, ``flow/fill_core.py``), since the chip may draw no device layer over a cell. Activ and GatPoly fill goes where no instance lies, in the core's margin and the macro halos. Metal2 to Metal5 fill goes into every free area of the core, 0.42 um from the drawn metal, 1.2 um from pins, the core's edge and the SRAMs, with no fill inside an SRAM. Its boxes are 1 to 5 um and stand 1.2 um apart, placed per free piece rather than on one grid, which fits far more of them between routed wires. The kit's ``filler.py`` on the chip then fills round it.
 
 The kit's filler alone left 800 um windows over the core short of the 25% minimum (MFil.h). On the chip around run 018 rebuilt with the core's metal fill, the density deck gave no marker on Metal2, Metal3 and Metal4, against 9, 1 and 3 windows before, and the lowest window came to 30.7% on Metal2 (17.0% before). The fill stays inside the chip's 60% global maximum (Metal4 52.5%). Extraction does not see the fill, so sign-off's timing leaves out the coupling that it adds to the core's wires.
+
+Metal fill in timing
+~~~~~~~~~~~~~~~~~~~~
+
+``make fill-timing`` (``scripts/fill_timing.tcl`` and ``scripts/fill_shapes.py``) measures what the fill costs. It reads the fill boxes (datatype 22 on Metal1 to Metal5 and TopMetal1) from ``leatherback_core_filled.gds`` and adds them to ``6_final.odb`` in memory as the special wires of one net, ``metal_fill``. The net is given type GROUND, because OpenRCX leaves out special nets of signal type: with type SIGNAL it still counted 455,116 wires, the same as without fill, and with GROUND 778,536. Each wire's coupling to fill therefore goes into its ground capacitance, which is what the timer does with coupling to a floating net when no crosstalk analysis is on. The coupling through a fill box to the next wire is not modelled.
+
+Extraction uses the kit's rules, via resistances and commands of sign-off's extraction, one session per corner, and scales the capacitance by 1.12 (slow) and 0.88 (fast) through ``*C_UNIT`` as sign-off's SPEFs do. Without fill the SPEF matches sign-off's apart from its date. The same sessions are then timed with and without fill in ``func`` and ``shift`` at both corners, with the kit's slow and fast Liberty of the cells and SRAMs, the core's SDC, and propagated clocks. The target fails on a missing input, a report that it cannot parse, a GDS without fill, or a negative slack with fill. Each fill session also reads back the net that the fill loads most and must find its SPEF total, so the fill's capacitance is not dropped by the reader.
+
+We ran it on run 026's layout, with 323,420 fill boxes on Metal2 to Metal5 (none on Metal1 or TopMetal1). The ``func`` constraints were those of run 026's commit (``FILL_SDC_func``), since the file in the tree differs from that run's. The fill adds 58.4 pF to the 909.0 pF of the core's nets at the slow corner (6.4%). The net that gains most is ``net1936``, a tie-high to a reset pin, from 258.4 fF to 331.7 fF. The timer here counts every endpoint, so the figures without fill are not sign-off's.
+
+.. list-table:: Worst slack with and without metal fill, run 026 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup with fill
+     - hold
+     - hold with fill
+   * - ``func``
+     - slow_1p08V_125C
+     - +0.242
+     - +0.103
+     - +0.230
+     - +0.235
+   * - ``func``
+     - fast_1p32V_m40C
+     - +3.264
+     - +3.238
+     - +0.046
+     - +0.047
+   * - ``shift``
+     - slow_1p08V_125C
+     - +1.904
+     - +1.623
+     - +0.223
+     - +0.235
+   * - ``shift``
+     - fast_1p32V_m40C
+     - +6.398
+     - +6.310
+     - +0.042
+     - +0.047
+
+The fill costs 0.14 ns of setup in ``func`` at the slow corner, on the same path as without it (``u_ingress_host.seq_match_q`` to ``u_queue.u_desc.u_table.mem_wdata[17]``). In ``shift`` it costs 0.28 ns at the ``scan_en`` input to the ``clk_half`` gate's clone. Hold rises by 0.001 to 0.012 ns, and every slack stays positive.
+
+On one thread a session, an extraction took 17 s without fill and 31 to 40 s with it, and the whole target took about 3 minutes with ``make -j3``. A GDS without fill stops it at the first step (``FILL FAIL: no metal fill (datatype 22) in ...6_final.gds``). The typical corner and crosstalk were not run.

@@ -43,8 +43,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export PLACE_DENSITY = 0.60
 # The placer's timing mode aborts in the timer's required-time search after
 # its virtual repair (an assertion in RequiredCmp::requiredsSave, run fpA of
-# record 016), so placement is driven by wire length and routability only and
-# timing is repaired after it.
+# record 016 and trial 027p), set off by the forwarded clocks generated on
+# buffered output ports. Placement is driven by wire length and routability
+# only, and timing is repaired after it.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # A cloned clock gate splits clk_half, and only the original carries the

@@ -1,4 +1,4 @@
-// Checks that a transmit FIFO word is stable around the clk_half edge that reads it.
+// Checks that a crossing FIFO word is stable around the edge that reads it.
 module lb_fifo_word_check #(
   parameter int DEPTH = 8
 ) (
@@ -11,50 +11,52 @@ module lb_fifo_word_check #(
   input logic [$clog2(DEPTH):0] rd_bin
 );
 
-  // The constraints bound the word paths without clock latency and check no
-  // hold on them, so a word must be written at least two wr_clk cycles before
-  // the read edge and not again until two cycles after it.
+  // The transmit FIFOs' word paths are bounded without clock latency and
+  // have no hold check, so a word must be written at least two read clock
+  // edges before the edge that reads it, and not again until two write clock
+  // edges after that read. Edges are counted rather than timed because the
+  // receive clocks may stop.
   localparam int ADDR_W = $clog2(DEPTH);
 
-  realtime period = 0;
-  realtime last_edge = 0;
-  realtime written [DEPTH];
-  realtime taken [DEPTH];
-  bit ever_taken [DEPTH];
+  longint wr_edges = 0;
+  longint rd_edges = 0;
+  longint written_at [DEPTH];                 // rd_edges when the word was written
+  longint taken_at [DEPTH];                   // wr_edges when the word was read
+  bit taken [DEPTH];
 
   initial begin
     for (int i = 0; i < DEPTH; i++) begin
-      written[i] = -1.0e9;
-      taken[i] = -1.0e9;
-      ever_taken[i] = 0;
+      written_at[i] = -100;
+      taken_at[i] = -100;
+      taken[i] = 0;
     end
   end
 
   // WRITES
   always @(posedge wr_clk) begin
-    if (last_edge > 0) begin
-      period = $realtime - last_edge;
-    end
-    last_edge = $realtime;
+    wr_edges++;
     for (int i = 0; i < DEPTH; i++) begin
       if (entry_write[i]) begin
-        if (ever_taken[i] && $realtime - taken[i] < 1.5 * period) begin
-          $display("BENCH FAIL %t %m: entry %0d written %0t after its read", $realtime, i, $realtime - taken[i]);
+        if (taken[i] && wr_edges - taken_at[i] < 2) begin
+          $display("BENCH FAIL %t %m: entry %0d written %0d write clock edges after its read", $realtime, i,
+                   wr_edges - taken_at[i]);
         end
-        written[i] = $realtime;
+        written_at[i] = rd_edges;
+        taken[i] = 0;
       end
     end
   end
 
   // READS
   always @(posedge rd_clk) begin
+    rd_edges++;
     if (rd_rst_n && rd_pop && rd_valid) begin
-      if ($realtime - written[rd_bin[ADDR_W-1:0]] < 1.5 * period) begin
-        $display("BENCH FAIL %t %m: entry %0d read %0t after its write", $realtime, rd_bin[ADDR_W-1:0],
-                 $realtime - written[rd_bin[ADDR_W-1:0]]);
+      if (rd_edges - written_at[rd_bin[ADDR_W-1:0]] < 2) begin
+        $display("BENCH FAIL %t %m: entry %0d read %0d read clock edges after its write", $realtime,
+                 rd_bin[ADDR_W-1:0], rd_edges - written_at[rd_bin[ADDR_W-1:0]]);
       end
-      taken[rd_bin[ADDR_W-1:0]] = $realtime;
-      ever_taken[rd_bin[ADDR_W-1:0]] = 1;
+      taken_at[rd_bin[ADDR_W-1:0]] = wr_edges;
+      taken[rd_bin[ADDR_W-1:0]] = 1;
     end
   end
 

@@ -11,6 +11,15 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# DIVIDER TREE FLAGS
+# The tree step leaves the divider tree's nets dont_touch for the repairs up
+# to routing. The clock step below and the slew repair of flow/eco.tcl must
+# be free to buffer them (run 027: RSZ-3017 at the cloned gate, and 1.09 ns
+# of slew on the divider's output), so the flags go here, and each hold and
+# setup repair of the stage sets them again around itself.
+source [file join [file dirname [info script]] divider_tree.tcl]
+unset_dont_touch [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
+
 # SHIFT CONSTRAINTS
 # Capture paths between domains have a hold check in test mode only, where
 # every domain clock is clk, so hold is repaired here on the shift

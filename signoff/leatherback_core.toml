@@ -109,10 +109,8 @@ reason = "the radio's ready inputs, asynchronous to clk_core"
 scheme = "synchroniser"
 from = ["u_host_in.u_fifo.wr_gray", "u_host_in.u_fifo.rd_gray", "u_host_in.u_fifo.rd_bin[3]",
         "u_host_out.u_fifo.wr_gray", "u_host_out.u_fifo.rd_gray", "u_host_out.u_fifo.rd_bin[3]",
-        "u_rx_a.u_fifo.wr_gray", "u_rx_b.u_fifo.wr_gray",
-        "u_tx_a.u_fifo.wr_gray", "u_tx_a.u_fifo.rd_gray", "u_tx_a.u_fifo.rd_bin[3]",
-        "u_tx_b.u_fifo.wr_gray", "u_tx_b.u_fifo.rd_gray", "u_tx_b.u_fifo.rd_bin[3]"]
-reason = "Gray pointers of the crossing FIFOs; synthesis merged the top Gray bit with the equal top bit of the binary pointer"
+        "u_rx_a.u_fifo.wr_gray", "u_rx_b.u_fifo.wr_gray"]
+reason = "Gray pointers of the crossing FIFOs between unrelated clocks; synthesis merged the top Gray bit with the equal top bit of the binary pointer. The transmit FIFOs join clk_core and clk_half, which the constraints time as one synchronous group"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -122,20 +120,8 @@ reason = "level flags and the SPI request toggle, each into a two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_in.u_fifo.g_entry[*].word", "u_host_out.u_fifo.g_entry[*].word",
-        "u_rx_a.u_fifo.g_entry[*].word", "u_rx_b.u_fifo.g_entry[*].word",
-        "u_tx_a.u_fifo.g_entry[*].word", "u_tx_b.u_fifo.g_entry[*].word"]
+        "u_rx_a.u_fifo.g_entry[*].word", "u_rx_b.u_fifo.g_entry[*].word"]
 reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tx_a.u_ready_sync.g_bit[0].u_second", "u_tx_b.u_ready_sync.g_bit[0].u_second"]
-reason = "the radio's ready, synchronized on clk_half and read by the scheduler and the egress streams on clk_core; clk_half is clk_core divided by two in a fixed phase, so the constraints time these paths as synchronous, setup and hold with clock latency, at every corner"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tx_a.tx_data", "u_tx_a.tx_start", "u_tx_a.tx_valid", "u_tx_b.tx_data", "u_tx_b.tx_start", "u_tx_b.tx_valid"]
-to = ["txa_data", "txa_start", "txa_valid", "txb_data", "txb_start", "txb_valid"]
-reason = "transmit outputs leave on clk_half and the radio takes them on txa_clk or txb_clk, which the falling-edge divider makes from clk_core in a fixed phase to clk_half; they are timed as outputs against the forwarded clocks (interface note, transmit)"
 
 [[crossing]]
 scheme = "qualified"

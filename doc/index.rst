@@ -15,3 +15,4 @@ Leatherback-RFS
    verification
    design_review
    release
+   release_1_1

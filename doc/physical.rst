@@ -414,7 +414,7 @@ Inside the core, every crossing between unrelated clocks ends in a two-flop sync
      - synchronous
      - setup +3.02 ns, hold +0.26 ns (fast)
 
-A FIFO word is written with its write pointer and read only once the pointer has passed the two flops of ``u_wr_sync``, at least two ``clk_half`` cycles later, and it is written again only after the read pointer has come back through ``u_rd_sync``. Hold on the word paths therefore cannot fail, and their bound without latency keeps the words well ahead of their read. The bench checks both intervals in every run, with ``tb/lb_fifo_word_check.sv`` bound into each crossing FIFO (``make first-word``). The ready path, bounded without latency until run 026, was 0.43 ns short once timed with ``clk_half``'s 0.96 ns of extra latency, so the divider is now clocked earlier (Clocks) and the flow repairs the path as any other.
+A FIFO word is written with its write pointer and read only once the pointer has passed the two flops of ``u_wr_sync``, at least two ``clk_half`` cycles later, and it is written again only after the read pointer has come back through ``u_rd_sync``. Hold on the word paths therefore cannot fail, and their bound without latency keeps the words well ahead of their read. The bench checks both intervals in every run, with ``tb/lb_fifo_word_check.sv`` bound into each crossing FIFO (``make first-word``). The ready path, bounded without latency until run 026, was 0.43 ns short once timed with ``clk_half``'s 0.96 ns of extra latency, so the divider is now clocked earlier (Clocks) and the flow repairs the path as any other. On run 027's layout it has +0.98 ns of setup at the slow corner and +0.79 ns of hold at the fast one (record 027).
 
 Flow
 ----
@@ -552,5 +552,43 @@ We ran it on run 026's layout, with 323,420 fill boxes on Metal2 to Metal5 (none
      - +0.047
 
 The fill costs 0.14 ns of setup in ``func`` at the slow corner, on the same path as without it (``u_ingress_host.seq_match_q`` to ``u_queue.u_desc.u_table.mem_wdata[17]``). In ``shift`` it costs 0.28 ns at the ``scan_en`` input to the ``clk_half`` gate's clone. Hold rises by 0.001 to 0.012 ns, and every slack stays positive.
+
+On run 027's layout (record 027) the check misses:
+
+.. list-table:: Worst slack with and without metal fill, run 027 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup with fill
+     - hold
+     - hold with fill
+   * - ``func``
+     - slow_1p08V_125C
+     - +0.078
+     - -0.020
+     - +0.191
+     - +0.190
+   * - ``func``
+     - fast_1p32V_m40C
+     - +3.265
+     - +3.235
+     - +0.053
+     - +0.052
+   * - ``shift``
+     - slow_1p08V_125C
+     - +1.823
+     - +1.567
+     - +0.191
+     - +0.190
+   * - ``shift``
+     - fast_1p32V_m40C
+     - +6.364
+     - +6.284
+     - +0.053
+     - +0.052
+
+The miss is 0.020 ns of ``func`` setup at the slow corner, on the path from ``u_egress_host.link_rd_req`` to the link table's ``mem_addr[7]``, which sign-off reads at +0.234 ns without fill. The fill costs 0.098 ns there. It stands in ``signoff/pending`` and was not repaired.
 
 On one thread a session, an extraction took 17 s without fill and 31 to 40 s with it, and the whole target took about 3 minutes with ``make -j3``. A GDS without fill stops it at the first step (``FILL FAIL: no metal fill (datatype 22) in ...6_final.gds``). The typical corner and crosstalk were not run.

@@ -235,7 +235,8 @@ These points are open in the interface note. The bench takes the reading given h
 Not covered
 -----------
 
-- Test mode and scan shift. A scan shift simulation through every chain is planned and not written yet.
+- Scan shift, which ``make scan-shift`` covers on the netlist rather than this bench. Test mode with ``scan_en`` low is covered by the test mode run.
+- The test mode run resets transmit A and B only together, since test mode allows one SPI access per entry, and does not check that ``txa_clk`` and ``txb_clk`` toggle on every falling edge of ``clk``.
 - PLCWs for one session from both receive ports in one core cycle. The two crossings cannot be aligned to one cycle from the pins.
 - A receive clock that stops in mid-frame.
 - Read conflicts in a bank and table arbitration, which are invisible at the pins except through the rate figure. Write conflicts are reached only by the buffer run's stage that leaves one bank free. The grant-to-first-word bound is checked by the monitor, but only in its own build, so the sign-off's bench, coverage and mutant checks do not include it.
@@ -257,8 +258,8 @@ The other weaknesses we know of:
 
 - The one-bank stage relies on the page allocator's order, and the third-read stage on the depth of the egress read table. If the RTL changes these, both stages still check every frame and page, but may no longer reach the conflict they were built for.
 - Two mutants of the first draw survive because the note binds no latency for them (see below). A bound on the host input's release after a reset, or on the first host output byte after a grant, would let the bench catch them.
-- The current draw misses the bar of 26 by one, and none of its five survivors can be caught at the pins (see *Results*). The one at ``egress_stream.sv:269`` would show only with ``test_mode`` high, where a soft reset leaves the core side of the crossing FIFO running, and the bench keeps ``test_mode`` low because the note gives no function for that mode.
-- In the eleven runs no reset of transmit A or B meets a bank read in flight, so the stream's own drop of a word that returns during a reset is reached only on the host output.
+- The current draw's four survivors cannot be caught at the pins (see *Results*). The one at ``egress_stream.sv:269`` shows only with ``test_mode`` high, where a soft reset leaves the crossing FIFO running, and the test mode run now catches it.
+- In the eleven functional runs no reset of transmit A or B meets a bank read in flight, so the stream's own drop of a word that returns during a reset is reached only on the host output and in the test mode run.
 
 Coverage and mutants
 --------------------
@@ -286,7 +287,7 @@ Both figures come from ``signoff run signoff/leatherback_chip.toml --only covera
    * - mutants caught, all modules
      - 26 of 30
      - 27 of 30 (90 %), 28 of 30 (93.3 %) with the registered bank grants
-     - 25 of 30 (83.3 %)
+     - 26 of 30 (86.7 %), with the test mode run
      - 85 %
    * - mutants caught, control logic
      - 16 of 20
@@ -415,7 +416,7 @@ The bench now starts ``rst_n`` high, so the first reset at 50 ns is a falling ed
 
 The figures of this bench come from ``build/signoff-tbc-gatesim-chip`` (164 s with four jobs) and ``build/signoff-tbc-gatesim-core`` (369 s). The core's check passes. The chip's check still fails on one item, because its open row in the pending list now has no failure under it and must be removed. Its 88 simulations all pass.
 
-The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other. Since the stream reset registers of record 020, every draw (the sign-off runs of runs 020b, 021 and 023 and both release runs) holds the same 30 mutants and catches 25, with the five survivors of the table below that change no pin, so the bar is missed and stands in ``signoff/pending``. The draw was repeated on this bench with ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out /var/cache/leatherback/hM/mutants-1``, which catches 25 of 30 (83.3 %) and all 20 in control, with the same five survivors. Each was read again against the input sequences that the note allows, including a soft reset of one port in mid-frame or in mid-walk, the first cycle after a reset, a chip reset during traffic and random start values of flops that are never reset. None of them can change a pin or hang a run with ``test_mode`` low. A scratch build of the bench with a probe bound into the three egress streams (``/var/cache/leatherback/hM/probe``) saw no word return for transmit A or B in any cycle of their resets in the eleven runs, and one for the host output, in the third cycle of its reset.
+The core's own mutant draw in run 012 caught 22 of 30 (73.3%, against 85%) and 17 of 20 in control. We have since read every survivor against the interface note and added checks for the five that change behaviour the note binds. With them the draw catches 24 of 30 and all 20 in control (``signoff run signoff/leatherback_core.toml --only mutants``, same draw and settings). With the grant-to-first-word monitor in its own build and the bench unchanged, ``signoff run signoff/leatherback_core.toml --only mutants --out build/hT-mutants-2`` again catches 24 of 30, with the same six survivors. A stage at the end of the buffer run then reached the survivor at ``queue_table_port.sv:44`` (see the search below the table), and ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out build/hU-mutants-1`` catches 25 of 30 and all 20 in control. The bar of 26 cannot be met by the bench on this draw, because the five survivors left change no pin while ``test_mode`` is low. The whole sign-off of run 018 (``build/signoff/leatherback_core``) caught 26 of 30 and all 20 in control. Its draw did not hold the ``egress_stream.sv:124`` mutant, and its four survivors are the other four of the table below, so the bar is met there. The release run of run 018 (``signoff run --release``) drew that mutant as well and caught 25 of 30, so the bar is met on one draw and missed on the other. Since the stream reset registers of record 020, every draw (the sign-off runs of runs 020b, 021 and 023 and both release runs) holds the same 30 mutants and catches 25, with the five survivors of the table below that change no pin, so the bar is missed and stands in ``signoff/pending``. The draw was repeated on this bench with ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out /var/cache/leatherback/hM/mutants-1``, which catches 25 of 30 (83.3 %) and all 20 in control, with the same five survivors. Each was read again against the input sequences that the note allows, including a soft reset of one port in mid-frame or in mid-walk, the first cycle after a reset, a chip reset during traffic and random start values of flops that are never reset. None of them can change a pin or hang a run with ``test_mode`` low. A scratch build of the bench with a probe bound into the three egress streams (``/var/cache/leatherback/hM/probe``) saw no word return for transmit A or B in any cycle of their resets in the eleven runs, and one for the host output, in the third cycle of its reset. The test mode run, added since, resets both transmit ports with their FIFOs running, and the core's draw in the sign-off of run 027 catches 26 of 30 (86.7 %) and all 20 in control, the bar met, with the other four survivors of the table below, which no pin can show.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +468,7 @@ These add 0.2 ms of simulated time to the errors run, 0.5 ms to the buffer run a
      - caught by the three-port drop of the errors run: the next frame from receive B reaches the host with a word missing
    * - ``egress_stream.sv:269``
      - ``!soft_reset`` stuck at 1 in transmit B's FIFO write
-     - not caught, no pin can differ with ``test_mode`` low. The FIFO's core side is in reset in exactly the cycles of the stream's reset, so the extra write lands only for a word that returns in the last of its 64 cycles, and no read is issued in a reset, while one issued before it returns within a few cycles. With ``test_mode`` high only ``rst_n`` resets flops, and the note gives no behaviour for a soft reset there.
+     - caught by the test mode run, where the FIFO runs on through the soft reset: ``BENCH FAIL 1543023.0 ns: test mode, offset 3: txb: frame cfa2e008008c9cbbd63f617d05 whole twice`` (in a copy with the mutation). With ``test_mode`` low no pin can differ, because the FIFO's core side is in reset in exactly the cycles of the stream's reset
    * - ``queue_free_walk.sv:58``
      - ``left`` never reset
      - not caught, equivalent: the walk leaves IDLE only by taking a frame and reaches FREE only after that frame's descriptor has loaded the count, so a value left by a chip reset in mid-walk or a random start is never read

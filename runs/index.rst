@@ -297,3 +297,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.117
      - :doc:`026_clean_signoff`
+   * - ``clk_core`` to ``clk_half`` timed as synchronous, divider tree kept from the tree step, test mode run (run 027)
+     - 4
+     - both levels to GDS, both sign-offs with ``--record`` and ``--release`` in SIGNOFF PASS, own checks
+     - +0.234 (sign-off, func)
+     - 0.0
+     - +0.072 func fast, +0.226 func slow; +0.072 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.122
+     - :doc:`027_synchronous_clk_half`

@@ -86,10 +86,13 @@ utl::info FLW 755 "[dict size $sized] buffers sized up for the slew on their ext
 
 # The clk_half divider's tree is kept from the timing repairs, as in
 # flow/eco_shift.tcl, whose branch buffers take the delay of its data loads.
+# Setup is repaired to the flow's margin of 0.2 ns, since the core's metal
+# fill is drawn after this database and its coupling cost 0.10 to 0.14 ns of
+# setup on the worst paths (make fill-timing on runs 026 and 027).
 source [file join [file dirname [info script]] divider_tree.tcl]
 set tree_nets [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
 set_dont_touch $tree_nets
-repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin 0.05
+repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $tree_nets
 

@@ -71,15 +71,15 @@ detour_clock_nets [ord::get_db_block] clock_detour
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
 
 # CLK_HALF DIVIDER TREE
-# Every repair from here to routing leaves the divider's tree alone, and the
-# delay for its scan load goes on that load's own buffer.
+# Every timing repair from here to routing leaves the divider's tree alone,
+# and the delay for its scan load goes on that load's own buffer. The flags
+# are set after the slew repair below, which must still buffer the divider's
+# output: set before it, they left 1.09 ns of slew there until the ECO
+# (run 027a).
 source [file join [file dirname $::env(POST_CTS_TCL)] divider_tree.tcl]
 set block [ord::get_db_block]
 lassign [divider_tree $block] tree_nets data_loads
 split_divider_branches $block $data_loads divider_branch
-set tree_nets [divider_tree_sta_nets $tree_nets]
-set_dont_touch $tree_nets
-utl::info FLW 774 "[llength $tree_nets] clk_half divider tree nets kept from repair, [llength $data_loads] data loads on them buffered."
 
 # DATA NET REPAIR
 # The tree builder clones the clk_half gate beside each transmit port, and the
@@ -95,6 +95,10 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+set tree_nets [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
+set_dont_touch $tree_nets
+utl::info FLW 774 "[llength $tree_nets] clk_half divider tree nets kept from repair, [llength $data_loads] data loads on them buffered."
 
 estimate_parasitics -placement
 repair_timing -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

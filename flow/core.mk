@@ -81,6 +81,10 @@ export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_margins.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_chains.tcl
+# Antennas are repaired in flow/grt_chains.tcl, once the clk_half divider
+# tree's flags are cleared. The stock step meets the tree's nets still
+# dont_touch and stops (ODB-0373, run 028a).
+export SKIP_ANTENNA_REPAIR = 1
 # The ECO's detailed route stops when it is clean, as the flow's own does.
 export ECO_ROUTE_ITERATIONS = 64
 export MIN_ROUTING_LAYER = Metal2

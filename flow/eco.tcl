@@ -88,11 +88,15 @@ utl::info FLW 755 "[dict size $sized] buffers sized up for the slew on their ext
 # flow/eco_shift.tcl, whose branch buffers take the delay of its data loads.
 # Setup is repaired to the flow's margin of 0.2 ns, since the core's metal
 # fill is drawn after this database and its coupling cost 0.10 to 0.14 ns of
-# setup on the worst paths (make fill-timing on runs 026 and 027).
+# setup on the worst paths (make fill-timing on runs 026 and 027). Buffering
+# is allowed here, unlike in the flow's repairs, because no sizing mends the
+# long nets out of sg13g2_nand3_1 and sg13g2_nand3b_1 (no larger size) on
+# the link table's address path: on run 027 the moves without it reached
+# +0.081 ns, and one buffer took the path to +0.235 ns (trial 028b).
 source [file join [file dirname [info script]] divider_tree.tcl]
 set tree_nets [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
 set_dont_touch $tree_nets
-repair_timing -setup -skip_gate_cloning -sequence $::env(SETUP_MOVE_SEQUENCE) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -skip_gate_cloning -sequence unbuffer,sizeup,swap,buffer,split -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $tree_nets
 

@@ -21,3 +21,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# ANTENNAS
+# The divider tree's nets stay dont_touch through the repairs up to here, and
+# an antenna diode must be free to join them, so the flags end here. No
+# repair follows before the ECO stage, which sets them again around its own.
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] divider_tree.tcl]
+unset_dont_touch [divider_tree_sta_nets [lindex [divider_tree $block] 0]]
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing

@@ -163,11 +163,11 @@ Three kinds of sink are moved on the ``clk_core`` tree by ``flow/clock_taps.tcl`
 
 - The tree builder balances the branches behind clock gates coarsely. On the trial tree c1 of run 018 the 1,272 flops behind ``clk_core``'s gates took their clock 0.84 ns after the 4,888 free-running flops, which made hold misses on every path into a gated flop (979 delay cells after the tree). A gate whose flops are more than 0.15 ns late is fed from an earlier tree net, so that its flops come to the free flops' mean. In run 018 all 40 gates moved, the spread of ``clk_core`` arrivals at this step fell from 1.32 to 0.90 ns (5th to 95th percentile) and hold repair after the tree from 1,292 to 925 endpoints. After routing a few gated branches came out early instead (``u_regs.g_session[3]``'s gates, 0.88 ns ahead of ``u_tracker`` at the fast corner), so the move needs a bound.
 - The SRAM clock pins are parked on an undriven net before the tree is built, so the tree builder does not balance them with the flops. Each SRAM is then fed from the ungated tree net whose arrival brings its pins 1.2 ns ahead of the mean flop arrival at the slow corner, in the middle of the 0.9 to 1.5 ns that the specification allows.
-- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival. Up to run 026 the lead was held to 1.0 ns at this step, because the divider is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. In run 018 the divider led by 0.95 ns at this step and by 1.94 ns at sign-off, so sign-off's configuration lists it as a register clocked apart for pin timing (``[[timing.offset]]``), and that limit no longer binds it. In run 026 a lead of 1.10 ns here (``FLW-0749`` warns above 1.1 ns) left ``clk_half`` 0.96 ns behind ``clk_core`` at the flops of the extracted layout, and the radio ready path into the scheduler was 0.43 ns short once it was timed with clock latency (Port budgets of the core). From run 027 the divider leads by up to 1.5 ns at this step. The cost is as much hold at the transmit pins (1.92 ns of margin in run 026). The removal check at the transmit reset synchronizers would lose as much too, but their reset input is bounded as a crossing instead (Port budgets of the core). In trial 027a, whose constraints still timed it, the tree step's hold repair read -1.41 ns there with both corners loaded, where ``clk_half`` up to the divider takes the slow corner's delays (1.12 ns of clock-to-output at the divider at the fast corner). From this step on, the divider's tree is kept from every repair (``flow/divider_tree.tcl``, ``FLW-0774``), and the next scan flop's input, which hangs on a leaf of the tree, has a buffer of its own (``divider_branch_N``) where hold repair puts its delay. Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
+- ``clk_half`` passes the divider flop, the tree on the divider's output, the clock gate, the test mux and its own trees. The tree builder clones the gate beside each transmit port, so the divider's output reaches both edges of the core, and in run 018 ``clk_half`` reached its flops 3.1 ns after ``clk_core`` at this step. The transmit data then leave that much later against the forwarded clocks, which are made from ``clk_core``. The divider is therefore clocked ahead of the mean flop arrival. Up to run 026 the lead was held to 1.0 ns at this step, because the divider is a scan flop and so a port register of ``scan_en`` in shift mode, whose port skew limit is 1.5 ns. In run 018 the divider led by 0.95 ns at this step and by 1.94 ns at sign-off, so sign-off's configuration lists it as a register clocked apart for pin timing (``[[timing.offset]]``), and that limit no longer binds it. In run 026 a lead of 1.10 ns here (``FLW-0749`` warns above 1.1 ns) left ``clk_half`` 0.96 ns behind ``clk_core`` at the flops of the extracted layout, and the radio ready path into the scheduler was 0.43 ns short once it was timed with clock latency (Port budgets of the core). From run 027 the divider leads by up to 1.5 ns at this step. The cost is as much hold at the transmit pins (1.92 ns of margin in run 026). The removal check at the transmit reset synchronizers would lose as much too, but their reset input is bounded as a crossing instead (Port budgets of the core). In trial 027a, whose constraints still timed it, the tree step's hold repair read -1.41 ns there with both corners loaded, where ``clk_half`` up to the divider takes the slow corner's delays (1.12 ns of clock-to-output at the divider at the fast corner). From this step on, the divider's tree is kept from every timing repair up to routing (``flow/divider_tree.tcl``, ``FLW-0774``), and the next scan flop's input, which hangs on a leaf of the tree, has a buffer of its own (``divider_branch_N``) where hold repair puts its delay. The tree's nets are made ``dont_touch`` after the tree step's slew repair, which must still buffer the divider's output (set before it in run 027, they left 1.09 ns of slew there until the ECO). They are cleared again after the repairs at global routing, ahead of antenna repair, since a diode must be free to join a tree net (the stock antenna step stopped on one in run 028a, ``ODB-0373``), and the ECO stage sets them again around each of its own repairs. Up to run 017 it was clocked a full 3 ns early with its tree taken out and its net ``dont_touch``. That left the divider's net 1.9 mm long to the cloned gate, with 436 fF and 2.9 ns of slew, and put the divider 3.8 ns ahead of the mean in shift mode.
 
 Repair at placement may clone gates to cut a load, and a cloned clock gate splits ``clk_half`` so that only one half carries the generated clock, so gate cloning is off in every repair.
 
-Two sessions of their own follow the tree step. ``flow/shift_hold.tcl`` loads the shift constraints alone and repairs hold. In test mode every domain clock is ``clk``, each through its own mux and tree, so capture paths between domains get a hold check that ``func`` leaves out (a crossing there). Run 018 missed it by 1.45 ns at sign-off. Synchronizer first stages, which capture every such path, are held to 0.25 ns more, for the routed trees. In run 019 this took 286 endpoints from -1.28 ns to +0.05 ns with 625 delay cells. ``flow/cts_chains.tcl`` then takes out the rebuffer chains that the setup repair after the tree strings, and repairs setup again by sizing, pin swaps and load splitting only. From the tree on, setup repair uses no buffer move (``SETUP_MOVE_SEQUENCE``), because with the fitted wire figures it put up to 20 ``sg13g2_buf_1`` in a row on the port enable paths of run 019, which global routing read at -5.0 ns.
+Two sessions of their own follow the tree step. ``flow/shift_hold.tcl`` loads the shift constraints alone and repairs hold. In test mode every domain clock is ``clk``, each through its own mux and tree, so capture paths between domains get a hold check that ``func`` leaves out (a crossing there). Run 018 missed it by 1.45 ns at sign-off. Synchronizer first stages, which capture every such path, are held to 0.25 ns more, for the routed trees. In run 019 this took 286 endpoints from -1.28 ns to +0.05 ns with 625 delay cells. ``flow/cts_chains.tcl`` then takes out the rebuffer chains that the setup repair after the tree strings, and repairs setup again by sizing, pin swaps and load splitting only. From the tree to routing, setup repair uses no buffer move (``SETUP_MOVE_SEQUENCE``), because with the fitted wire figures it put up to 20 ``sg13g2_buf_1`` in a row on the port enable paths of run 019, which global routing read at -5.0 ns. Only the ECO stage, on extracted parasitics, may buffer.
 
 The transmit outputs get no hold repair in the flow. With both corners loaded, the forwarded clocks take the slow corner's latency at the fast one, so the flow reads a hold miss there that sign-off does not (flat timing of run 018: 1.71 ns of hold at the pins), and hold repair at global routing stalled on ``txa_start`` for 1,300 iterations in run 018.
 
@@ -482,7 +482,7 @@ Read back on run 018's final placement with these figures, the placement estimat
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. Placement and global routing keep the same reserves, 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 (``flow/route_layers.tcl``), since Metal2 carries most pin access. The clock tree's non-default rules stay on its nets. After routing, the global router's step repairs slew, capacitance, setup and hold on its own parasitics and adds antenna diodes (five rounds at most), and detailed routing runs to its own end. The floorplan is judged at this step: a run that overflows is not taken on to detailed routing.
+Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um up, which match the cell grid. Placement and global routing keep the same reserves, 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 (``flow/route_layers.tcl``), since Metal2 carries most pin access. The clock tree's non-default rules stay on its nets. After routing, the global router's step repairs slew, capacitance, setup and hold on its own parasitics, and ``flow/grt_chains.tcl`` then adds antenna diodes (five rounds at most). Detailed routing runs to its own end. The floorplan is judged at this step: a run that overflows is not taken on to detailed routing.
 
 The repair at global routing works on the global router's parasitics, which read low against extraction. In run 017 it mended 366 slew misses, and sign-off on the extracted layout found 1,476 pins over the 0.75 ns limit, nine in ten of them under 1.17 ns. ``flow/grt_margins.tcl`` therefore has it repair slew and capacitance to 80% of their limits. Its setup repair also strung 58 single-fanout buffers from ``u_clocks.port_enable[2]`` toward ``u_ingress_host`` (-2.46 ns at sign-off), so ``flow/grt_chains.tcl`` takes every such chain out again after it, and repairs slew and setup once more.
 
@@ -495,7 +495,7 @@ The ECO stage (``make core-eco``) runs on the routed and filled database in five
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
 - ``flow/eco_shift.tcl`` first leads every clock load still over the 0.20 ns clock-path limit on those parasitics as the tree step does (``flow/clock_paths.tcl``), with no unbuffered stretch over 300 um. The net into the ``clk_half`` gate and its clone counts as a clock net here, though the timer treats it as data. It then repairs hold on the shift constraints alone with those parasitics, since a moved clock changes hold in test mode too. It adds buffers and delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split or that the clock step changed. In trial 025b the step ran in ``flow/eco.tcl``, after the shift repair, and the shortened net from the ``clk_half`` divider to the next scan flop missed hold in shift mode by 0.029 ns (record 025).
 - Ahead of its hold repair, ``flow/eco_shift.tcl`` also walks the ``clk_half`` divider's tree to the gates (``flow/divider_tree.tcl``). The next flop of the divider's scan chain takes its scan input from a leaf of that tree, and a hold repair for that input puts its delay cell on the divider's output, in the clock of every transmit flop (runs 025 and 026, record 026). From run 027 the tree step already gives that input its buffer and keeps the tree from the repairs up to routing, so the ECO's walk should find no delay cell and says so (``FLW-0773``). It still removes one that it finds, buffers any data load left on the tree and keeps the tree's nets from the hold and setup repairs of both sessions.
-- ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup with the moves of ``SETUP_MOVE_SEQUENCE`` and hold. Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
+- ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup and hold. Setup is repaired to 0.2 ns, the flow's margin, because the core's metal fill is drawn after this database and cost 0.10 to 0.14 ns of setup on the worst paths of runs 026 and 027 (Metal fill in timing). Buffering is allowed here. The link table's address path of run 027 runs through ``sg13g2_nand3_1`` and ``sg13g2_nand3b_1`` into long nets, and the kit has no larger size of either, so sizing and pin swaps took it only from +0.078 to +0.081 ns on the ECO's extraction, where one buffer took it to +0.235 ns (trial 028b). Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks and the counts of slew, capacitance and fanout violations in ``5_route_eco.txt``. A second pass of all five sessions runs on ``5_route.odb`` when that file shows a hold miss or any such violation, since the nets that the clock step changed keep their old parasitics until they are routed (run 025), and an antenna diode can take a net over its fanout limit (trial 026a).
 

@@ -270,7 +270,9 @@ if {$stage eq "extract"} {
       fail "net $name of $spef_file is not in the timing network"
     }
     set text [capture [list report_net -digits 6 [get_full_name $probe_net]]]
-    if {![regexp {Wire capacitance:\s+([-0-9.e]+)} $text -> wire_cap]} {
+    # At the fast corner the report gives each capacitance as a range, least
+    # first (0.175168-0.175168), so the first number is read.
+    if {![regexp {Wire capacitance:\s+([0-9.]+(?:e[-+]?[0-9]+)?)} $text -> wire_cap]} {
       fail "no wire capacitance in the report of net $name"
     }
     set wire_cap [expr {[sta::capacitance_ui_sta $wire_cap] * 1e15}]

@@ -16,3 +16,4 @@ Leatherback-RFS
    design_review
    release
    release_1_1
+   release_1_2

@@ -589,6 +589,42 @@ On run 027's layout (record 027) the check misses:
      - +0.053
      - +0.052
 
-The miss is 0.020 ns of ``func`` setup at the slow corner, on the path from ``u_egress_host.link_rd_req`` to the link table's ``mem_addr[7]``, which sign-off reads at +0.234 ns without fill. The fill costs 0.098 ns there. It stands in ``signoff/pending`` and was not repaired.
+The miss is 0.020 ns of ``func`` setup at the slow corner, on the path from ``u_egress_host.link_rd_req`` to the link table's ``mem_addr[7]``, which sign-off reads at +0.234 ns without fill. The fill costs 0.098 ns there. It was not repaired on run 027's layout. From run 028 the ECO stage repairs setup to 0.2 ns for the fill (ECO stage), and run 028 passes:
+
+.. list-table:: Worst slack with and without metal fill, run 028 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup with fill
+     - hold
+     - hold with fill
+   * - ``func``
+     - slow_1p08V_125C
+     - +0.193
+     - +0.073
+     - +0.194
+     - +0.194
+   * - ``func``
+     - fast_1p32V_m40C
+     - +3.173
+     - +3.162
+     - +0.052
+     - +0.051
+   * - ``shift``
+     - slow_1p08V_125C
+     - +1.704
+     - +1.454
+     - +0.194
+     - +0.194
+   * - ``shift``
+     - fast_1p32V_m40C
+     - +6.329
+     - +6.247
+     - +0.052
+     - +0.051
+
+The fill costs 0.120 ns of ``func`` setup at the slow corner, on the path from ``u_ingress_host.seq_match_q`` to the descriptor table's ``mem_wdata[17]``, the path that bound in run 026 too. The ECO's margin did not decide this: its repair found no endpoint under 0.2 ns, and the reroute of its second pass took the worst setup on its own extraction from +0.35 to +0.19 ns, after the repair (record 028). Which path the reroute slowed was not traced.
 
 On one thread a session, an extraction took 17 s without fill and 31 to 40 s with it, and the whole target took about 3 minutes with ``make -j3``. A GDS without fill stops it at the first step (``FILL FAIL: no metal fill (datatype 22) in ...6_final.gds``). The typical corner and crosstalk were not run.

@@ -307,3 +307,23 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.122
      - :doc:`027_synchronous_clk_half`
+   * - divider tree flags after the tree step's slew repair, ECO setup margin 0.2 ns (run 028a)
+     - 8
+     - global route, stopped in its antenna step (``ODB-0373`` on a tree net)
+     - +0.18 (global-route estimate, after repair)
+     - 
+     - +0.03 (global-route estimate)
+     - 0
+     - 
+     - 
+     - :doc:`028_one_command`
+   * - antenna repair after the tree's flags are cleared; one ``make -k signoff`` from synthesis, then a second on the kept stages (run 028)
+     - 8, 12
+     - both levels to GDS, both sign-offs and own checks in one command; SIGNOFF PASS at both levels in the second, and with ``--release``
+     - +0.389 (sign-off, func)
+     - 0.0
+     - +0.074 func fast, +0.231 func slow; +0.074 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.120
+     - :doc:`028_one_command`

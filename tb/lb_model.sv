@@ -74,8 +74,10 @@ package lb_model_pkg;
 
   // CRC AND FRAME BUILDING
 
+  // The register starts at zero, as the Proximity-1 standard asks, and is not inverted at
+  // the end. Most other CRC-32s start at all ones.
   function automatic bit [31:0] crc32(bytes_t data, int count);
-    bit [31:0] crc = 32'hFFFF_FFFF;
+    bit [31:0] crc = '0;
     for (int i = 0; i < count; i++) begin
       crc ^= {data[i], 24'h0};
       for (int b = 0; b < 8; b++)
@@ -1127,6 +1129,7 @@ package lb_model_pkg;
     fifo #(out_rec) feedback[2];
     bit       feedback_on = 0;
     int       frames_out[3];
+    bytes_t   last_out[3];            // the last whole frame of each output
 
     // rate figure
     bit       measure = 0;

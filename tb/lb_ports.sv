@@ -286,6 +286,7 @@ module lb_tx_monitor #(
             if (frame.size() == int'(header.fl) + 5) begin
               env.model.tx_frame(CHANNEL, frame, start_t, $realtime);
               env.frames_out[CHANNEL]++;
+              env.last_out[CHANNEL] = frame;
               if (env.feedback_on) begin
                 out_rec rec;
                 rec = new;
@@ -400,6 +401,7 @@ module lb_ret_monitor (
                 env.model.ret_frame(frame, start_t,
                                     $realtime + (env.scan ? env.scan_period_ns / 2 : 10.0));
                 env.frames_out[2]++;
+                env.last_out[2] = frame;
                 in_frame = 0;
                 frame.delete();
               end

@@ -950,8 +950,101 @@ module leatherback_tb;
       send_rx(port, frame, gap);
   endtask
 
+  // STANDARD CRC
+
+  // One 6-byte expedited frame of SCID 1 with its CRC written out, so that every port is
+  // checked against the standard's numbers rather than against the model alone.
+  localparam byte unsigned CRC_FRAME[10] = '{8'h20, 8'h01, 8'h00, 8'h05, 8'h00, 8'hA5,
+                                             8'hC6, 8'hC5, 8'h6F, 8'h74};
+  localparam byte unsigned CRC_FRAME_ONES[4] = '{8'h2C, 8'hFB, 8'h68, 8'h1A};
+
+  task automatic expect_counter(int index, bit [31:0] expected, string where);
+    expect_reg(REG_COUNTERS + 8'(index), expected, where);
+  endtask
+
+  task automatic clear_counter(int index);
+    write_reg(REG_COUNTERS + 8'(index), 0);
+  endtask
+
+  task automatic standard_crc();
+    bytes_t digits;
+    bytes_t frame;
+    bytes_t ones_preset;
+    bit [31:0] value;
+    string where;
+
+    // check value of the model
+    for (int i = 1; i <= 9; i++)
+      digits.push_back(8'h30 + 8'(i));
+    value = crc32(digits, digits.size());
+    if (value != 32'h5169_3C0C)
+      model.err($sformatf("bench: CRC-32 of \"123456789\" is %08x, expected 51693c0c", value));
+    foreach (CRC_FRAME[i])
+      frame.push_back(CRC_FRAME[i]);
+    for (int i = 0; i < 6; i++)
+      ones_preset.push_back(CRC_FRAME[i]);
+    foreach (CRC_FRAME_ONES[i])
+      ones_preset.push_back(CRC_FRAME_ONES[i]);
+
+    write_reg(sess_reg(0, SESS_WIN_START), 0);
+    write_reg(sess_reg(0, SESS_WIN_END), WINDOW_END_OPEN);
+    write_reg(sess_reg(0, SESS_CFG), 32'h0000_8001);
+
+    // receive A and B to the host output
+    for (int port = PORT_RXA; port <= PORT_RXB; port++) begin
+      int frames = env.frames_out[2];
+      where = $sformatf("standard CRC from rx%s", port ? "b" : "a");
+      clear_counter(CNT_FRAMES + port);
+      clear_counter(CNT_CRC + port);
+      send_rx(port, frame);
+      wait_rx(10.0);
+      #(5000.0);
+      expect_counter(CNT_FRAMES + port, 1, where);
+      expect_counter(CNT_CRC + port, 0, where);
+      if (env.frames_out[2] != frames + 1 || env.last_out[2] != frame)
+        model.err($sformatf("%s: %0d frames at the host output, the last %s, expected one, %s",
+                            where, env.frames_out[2] - frames, hex_bytes(env.last_out[2], 16),
+                            hex_bytes(frame, 16)));
+    end
+
+    // the CRC of an all-ones preset is wrong
+    begin
+      int frames = env.frames_out[2];
+      where = "all-ones CRC from rxa";
+      clear_counter(CNT_FRAMES + PORT_RXA);
+      clear_counter(CNT_CRC + PORT_RXA);
+      send_rx(0, ones_preset);
+      wait_rx(10.0);
+      #(5000.0);
+      expect_counter(CNT_FRAMES + PORT_RXA, 0, where);
+      expect_counter(CNT_CRC + PORT_RXA, 1, where);
+      if (env.frames_out[2] != frames)
+        model.err($sformatf("%s: the frame reached the host output", where));
+    end
+
+    // host input to transmit A, then to transmit B
+    for (int ch = 0; ch < 2; ch++) begin
+      int frames = env.frames_out[ch];
+      where = $sformatf("standard CRC to %s", port_name(ch));
+      write_reg(sess_reg(0, SESS_CFG), 32'h0000_8001 | (32'(ch) << 12));
+      clear_counter(CNT_FRAMES + PORT_HOST);
+      clear_counter(CNT_CRC + PORT_HOST);
+      send_host(frame);
+      wait_inputs(10.0);
+      #(5000.0);
+      expect_counter(CNT_FRAMES + PORT_HOST, 1, where);
+      expect_counter(CNT_CRC + PORT_HOST, 0, where);
+      if (env.frames_out[ch] != frames + 1 || env.last_out[ch] != frame)
+        model.err($sformatf("%s: %0d frames, the last %s, expected one, %s", where,
+                            env.frames_out[ch] - frames, hex_bytes(env.last_out[ch], 16),
+                            hex_bytes(frame, 16)));
+    end
+    wait_quiet(10.0, "standard CRC");
+  endtask
+
   task automatic run_errors();
     bit [31:0] value;
+    standard_crc();
     configure_session(0, 0);
     configure_session(1, 1);
     configure_session(2, 0);

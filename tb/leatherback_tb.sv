@@ -1171,6 +1171,62 @@ module leatherback_tb;
     end
   endtask
 
+  // Six sequence-controlled frames of session 0 are sent and not acknowledged, return frames
+  // of session 1 behind a stopped host output take every other page, and a PLCW for all
+  // six comes on receive A. It needs no page, so it must be accepted.
+  task automatic plcw_buffer_full();
+    string where = "PLCW with no page free";
+    int lengths[6] = '{100, 300, 170, 240, 130, 210};
+    bit [7:0] n = model.ne[0];
+    int sent_pages = 0;
+    bit [31:0] free_pages;
+
+    write_reg(REG_HOST_RESERVE, 0);
+    if (model.va[0] != n)
+      model.err($sformatf("bench: %s starts with V(A) %0d and expected number %0d", where,
+                          model.va[0], n));
+
+    // six frames out, none acknowledged
+    foreach (lengths[i]) begin
+      send_host(data_frame(SCID[0], 0, n + 8'(i), lengths[i]));
+      sent_pages += frame_pages(lengths[i]);
+    end
+    wait_inputs(60.0);
+    wait_sent(0, n + 8'd6, 40.0);
+    check_session(0, where);
+
+    // one long return frame and short ones until no page is free
+    env.ret_ready_pct = 0;
+    read_reg(REG_FREE_PAGES, free_pages);
+    if (free_pages != TOTAL_PAGES - sent_pages)
+      model.err($sformatf("%s: FREE_PAGES reads %0d with the six frames queued, expected %0d",
+                          where, free_pages, TOTAL_PAGES - sent_pages));
+    send_rx(0, data_frame(SCID[1], 0, 0, 1024));
+    for (int i = frame_pages(1024); i < int'(free_pages); i++)
+      send_rx(0, data_frame(SCID[1], 1'(i % 2), 0, 6));
+    wait_rx(200.0);
+    #(2000.0);
+    expect_reg(REG_FREE_PAGES, 0, where);
+
+    // the PLCW acknowledges all six
+    clear_counter(CNT_NO_BUFFER);
+    clear_counter(CNT_PLCW_ACCEPTED);
+    send_plcw(0, 0, n + 8'd6, 0);
+    wait_rx(10.0);
+    #(5000.0);
+    expect_reg(sess_reg(0, SESS_SEQ_STATUS), {8'h00, n + 8'd6, n + 8'd6, n + 8'd6}, where);
+    expect_counter(CNT_PLCW_ACCEPTED, 1, where);
+    expect_counter(CNT_NO_BUFFER, 0, where);
+    expect_reg(REG_IRQ_STATUS, 0, where, 32'h0001_0000);
+    check_session(0, where);
+    expect_reg(REG_FREE_PAGES, sent_pages, where);
+
+    env.ret_ready_pct = 100;
+    wait_quiet(150.0, where);
+    wait_all_free(20.0, where);
+    write_reg(REG_HOST_RESERVE, 48);
+  endtask
+
   task automatic run_buffer();
     realtime stop_at;
     configure_session(0, 0, 0, WINDOW_END_OPEN, timers_of(20, 0));
@@ -1329,6 +1385,8 @@ module leatherback_tb;
     wait_all_free(30.0, "link writes");
     set_tx_ready(0, 1);
     set_tx_ready(1, 1);
+
+    plcw_buffer_full();
     check_all("buffer");
   endtask
 

@@ -288,6 +288,7 @@ package lb_model_pkg;
     realtime   gb_pass_t[NUM_SESSIONS];
     int        gobacks_seen = 0;
     int        tx_starts[2];
+    int        tx_cuts[2];
     int        tx_session[2];
     frame_rec  tx_rec[2];
 
@@ -371,6 +372,8 @@ package lb_model_pkg;
       gobacks_seen = 0;
       tx_starts[0] = 0;
       tx_starts[1] = 0;
+      tx_cuts[0] = 0;
+      tx_cuts[1] = 0;
     endfunction
 
     function void port_reset(int port);
@@ -983,6 +986,7 @@ package lb_model_pkg;
       int s = tx_session[ch];
       frame_rec rec = tx_rec[ch];
       tx_rec[ch] = null;
+      tx_cuts[ch]++;
       if (part.size() < 5) begin
         err($sformatf("tx%s: frame cut within its header", ch ? "b" : "a"));
         return;

@@ -1836,6 +1836,71 @@ module leatherback_tb;
       model.err($sformatf("%s: the long frame never started", port_name(port)));
   endtask
 
+  // A transmit A reset whose write takes effect offset_ns before the last nibble of a
+  // sequence-controlled frame F of 1,024 bytes, with a 6-byte frame queued behind F when
+  // behind is set. Session 0 has no acknowledgement timer and REUSE_LIMIT is 0, so the
+  // frames come again only from the reset's go-back, and a counted go-back would flush.
+  localparam realtime LATE_CUT_NS[4] = '{1000.0, 600.0, 300.0, 100.0};
+
+  task automatic late_transmit_cut(realtime offset_ns, bit behind);
+    string where = $sformatf("transmit reset %0.1f us before the last nibble", offset_ns / 1000.0);
+    bit [7:0] n = model.ne[0];
+    int frames = behind ? 2 : 1;
+    int errors = model.errors;
+    int cuts = model.tx_cuts[0];
+    realtime t_last;
+    realtime t_edge;
+
+    send_host(data_frame(SCID[0], 0, n, 1024));
+    if (behind) begin
+      send_host(data_frame(SCID[0], 0, n + 8'd1, 6));
+      where = {where, ", one frame behind"};
+    end
+    model.out_log[0].clear();
+
+    // The last nibble changes the pins 2055 nibbles after the first, which the rising
+    // txa_clk samples 1.5 core periods after it changed. Edge 48 comes 95 half periods
+    // of spi_sclk after the write starts.
+    do
+      @(posedge txa_clk);
+    while (!(txa_valid === 1'b1 && txa_start === 1'b1));
+    t_last = $realtime - 1.5 * period_ns + 2055 * 2 * period_ns;
+    #(t_last - offset_ns - 95 * spi_half - $realtime);
+    if (model.tx_rec[0] == null || model.tx_rec[0] != model.seq_store[0][n])
+      model.err($sformatf("bench: %s: the frame on txa is not number %0d", where, n));
+    env.cut_ok[0] = 1;
+    fork
+      soft_reset(3);
+      expect_low_after_write(0);
+    join
+    env.cut_ok[0] = 0;
+    t_edge = last_write_t;
+    if (t_last - t_edge < offset_ns - 1.0 || t_last - t_edge > offset_ns + 1.0)
+      model.err($sformatf("bench: %s: edge 48 came %0.1f ns before the last nibble", where,
+                          t_last - t_edge));
+    if (model.tx_cuts[0] != cuts + 1)
+      model.err($sformatf("%s: %0d frames cut at the pins, expected F alone", where,
+                          model.tx_cuts[0] - cuts));
+
+    // everything from V(A) again, whole, and still held
+    wait_goback(0, 60.0);
+    wait_sent(0, n + 8'(frames), 20.0);
+    expect_sent(0, 0, t_edge, numbers(n, frames), where);
+    check_session(0, where);
+    check_irq(where);
+
+    // Nothing lost. A failed point leaves frames that the chip will not send, and a flush
+    // clears them so that the next point starts from an empty queue.
+    if (model.errors == errors) begin
+      plcw(0, 0, n + 8'(frames), 0);
+      wait_quiet(20.0, where);
+      wait_all_free(20.0, where);
+    end else begin
+      flush_session(0);
+      wait_quiet(20.0, where);
+    end
+  endtask
+
   task automatic run_softreset();
     realtime t_write;
     realtime t_rise;
@@ -1933,6 +1998,14 @@ module leatherback_tb;
         check_session(ch, "transmit reset");
       end
     check_counter(CNT_GOBACKS, "transmit reset");
+
+    // the same from 1.0 to 0.1 us before the end of a long frame
+    model.log_enable = 1;
+    for (int behind = 0; behind < 2; behind++)
+      foreach (LATE_CUT_NS[i])
+        late_transmit_cut(LATE_CUT_NS[i], 1'(behind));
+    model.log_enable = 0;
+    check_counter(CNT_GOBACKS, "late transmit reset");
 
     // Host output: the return frame on the wire is lost, queued ones follow.
     for (int step = 0; step < 2; step++) begin

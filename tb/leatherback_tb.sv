@@ -2693,6 +2693,7 @@ module leatherback_tb;
   bit scan_start_seen[2][SCAN_WAIT];  // first nibble cycles of F before the reset ended
   bit scan_after_crc[2];              // F ended before the write
   bit scan_after_reset[2];            // F started after the reset ended
+  int scan_resend_end[2];             // last cycle of a joined frame's second part
 
   task automatic scan_clock();
     scan_running = 1;
@@ -2946,6 +2947,8 @@ module leatherback_tb;
       return;
     end
     scan_joined[ch]++;
+    if (last_cycle > scan_resend_end[ch])
+      scan_resend_end[ch] = last_cycle;
     if (first.size() < scan_prefix_min[ch])
       scan_prefix_min[ch] = first.size();
     if (first.size() > scan_prefix_max[ch])
@@ -3008,6 +3011,7 @@ module leatherback_tb;
       scan_joined[ch] = 0;
       scan_prefix_min[ch] = 1_000_000;
       scan_prefix_max[ch] = 0;
+      scan_resend_end[ch] = 0;
     end
     for (int offset = 0; offset <= SCAN_READY_LAST; offset++)
       scan_soft_reset(offset, 1);
@@ -3033,6 +3037,13 @@ module leatherback_tb;
       if (!scan_after_crc[ch] || !scan_after_reset[ch] || scan_joined[ch] == 0)
         model.err($sformatf("test mode %s: the sweep misses a case (after the CRC %0d, after the reset %0d, joined %0d)",
                             port_name(ch), scan_after_crc[ch], scan_after_reset[ch], scan_joined[ch]));
+
+      // A go-back after a frame that left whole shows only as the frame whole twice. The
+      // go-back of a joined frame ends as late as such a resend would, so it must end well
+      // inside the sweep point.
+      if (scan_resend_end[ch] > SCAN_WAIT - 16)
+        model.err($sformatf("test mode %s: a resend ended in cycle %0d, too near the end of a sweep point (%0d)",
+                            port_name(ch), scan_resend_end[ch], SCAN_WAIT));
     end
   endtask
 

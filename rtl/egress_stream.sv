@@ -2,13 +2,12 @@
 module egress_stream
   import lb_pkg::*;
 #(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int STREAM = STREAM_A             // every egress stream works alike
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int STREAM = STREAM_A
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic soft_reset,                    // port soft reset: cut the frame off, hold idle
+  input  logic port_clear,                    // the soft reset also clears the port and its FIFO
 
   // GRANT
   output logic take_ready,                    // a grant is accepted in this cycle
@@ -40,8 +39,11 @@ module egress_stream
   // FRAME DONE
   output logic done_valid,
   output logic [PAGE_W-1:0] done_first,
-  output logic done_cut,                      // cut off by a soft reset
-  output descriptor_t done_desc,
+
+  // CUT REPORT, transmit streams only
+  output logic cut_valid,                     // a sequence-controlled forward frame was cut
+  output logic [SESSION_W-1:0] cut_session,
+  input  logic port_end,                      // toggles as a frame's last nibble leaves the pins
 
   // CROSSING FIFO
   output logic fifo_write,
@@ -81,6 +83,8 @@ module egress_stream
   // FRAME AWAITING ITS LAST READ
   logic ret_valid_q;
   logic ret_cut_q;
+  logic done_cut;
+  descriptor_t done_desc;
 
   // NEXT STATE TERMS
   descriptor_t desc_now;
@@ -311,6 +315,70 @@ module egress_stream
       done_first <= frame_first_q;
       done_desc <= desc_now;
     end
+  end
+
+  // FRAMES IN THE PORT
+  // A frame is listed from its last bank read until its last nibble has left
+  // the pins. A transmit reset clears the FIFO and the port, so every
+  // sequence-controlled frame still listed then is cut, wherever its words
+  // are, and its session is reported once a cycle.
+  if (STREAM != STREAM_HOST) begin : g_port_list
+    localparam int LIST_DEPTH = 8;            // at most six frames fit in the FIFO, hold and shift registers
+    localparam int LIST_W = $clog2(LIST_DEPTH);
+
+    logic [LIST_DEPTH-1:0] list_seq_q;
+    logic [LIST_DEPTH-1:0][SESSION_W-1:0] list_session_q;
+    logic [LIST_W-1:0] head_q;
+    logic [LIST_W-1:0] tail_q;
+    logic [LIST_W:0] count_q;
+    logic end_sync_q;                         // clk_half register read directly, as port_ready is
+    logic end_seen_q;
+    logic push;
+    logic pop;
+    logic left_pins;
+    logic drain;
+    logic done_cut_seq;
+
+    assign done_cut_seq = done_valid && done_cut && (done_desc.dir == DIR_FWD) && (done_desc.cls == CLASS_SEQ);
+    assign push = done_valid && !done_cut;
+    assign left_pins = !port_clear && (end_sync_q != end_seen_q);
+    assign drain = port_clear && (count_q != '0) && !done_cut_seq;
+    assign pop = left_pins || drain;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_q <= '0;
+        tail_q <= '0;
+        count_q <= '0;
+        end_sync_q <= 1'b0;
+        end_seen_q <= 1'b0;
+      end else begin
+        end_sync_q <= port_end;
+        if (port_clear || left_pins) begin
+          end_seen_q <= end_sync_q;
+        end
+        if (push) begin
+          tail_q <= tail_q + 1'b1;
+        end
+        if (pop) begin
+          head_q <= head_q + 1'b1;
+        end
+        count_q <= count_q + (LIST_W + 1)'(push) - (LIST_W + 1)'(pop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        list_seq_q[tail_q] <= (done_desc.dir == DIR_FWD) && (done_desc.cls == CLASS_SEQ);
+        list_session_q[tail_q] <= done_desc.session[SESSION_W-1:0];
+      end
+    end
+
+    assign cut_valid = done_cut_seq || (drain && list_seq_q[head_q]);
+    assign cut_session = done_cut_seq ? done_desc.session[SESSION_W-1:0] : list_session_q[head_q];
+  end else begin : g_no_port_list
+    assign cut_valid = 1'b0;
+    assign cut_session = '0;
   end
 
   // GRANT ACCEPTANCE

@@ -71,7 +71,7 @@ module host_in_port
   assign accept = byte_valid && (capture_start || in_frame);
   assign cut = byte_valid && capture_start && in_frame;
   assign index = capture_start ? 12'd0 : byte_count;
-  assign crc_in = capture_start ? 32'hFFFF_FFFF : crc;
+  assign crc_in = capture_start ? '0 : crc;
 
   crc32_next #(
     .BITS (8)

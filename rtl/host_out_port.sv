@@ -162,7 +162,7 @@ module host_out_port
           in_frame <= 1'b1;
           sending_crc <= 1'b0;
           first <= 1'b1;
-          crc <= 32'hFFFF_FFFF;
+          crc <= '0;
         end
       end else if (data_end) begin
         shift <= crc_next;

@@ -106,6 +106,7 @@ module ingress_stream
   logic [MAX_PAGES-1:0][PAGE_W-1:0] page_list_q;
   logic [PAGE_W-1:0] last_page_q;
   logic discard_q;                            // no more writes, the rest of the frame is dropped
+  logic plcw_q;                               // a PLCW frame, read without pages
   logic overflow_q;
   logic no_buffer_q;
   logic retransmit_q;
@@ -137,6 +138,8 @@ module ingress_stream
   logic room;
   logic out_of_pages;
   logic take_word;
+  logic header_plcw;
+  logic skip_word;
   logic start_discard;
   logic alloc_want;
   logic [PAGE_W-1:0] write_page;
@@ -175,13 +178,17 @@ module ingress_stream
   // PAGE NEEDS
   // A page is taken ahead of its first word once the header length says the
   // frame reaches it, so that a long frame never stalls at a page boundary.
-  assign need_now = head_data && !discard_q && !frame_full && (page_index == pages_q);
-  assign need_ahead = (word_count_q != '0) && !discard_q && (pages_q == page_index + 1'b1) && (pages_q < header_pages_q);
+  // A PLCW frame (return link, PDU type 1 in the first word) takes no page, so
+  // that an acknowledgement still gets in while the buffer is full.
+  assign header_plcw = RETURN_LINK && head_data && (word_count_q == '0) && head_q.data[28];
+  assign need_now = head_data && !discard_q && !plcw_q && !header_plcw && !frame_full && (page_index == pages_q);
+  assign need_ahead = (word_count_q != '0) && !discard_q && !plcw_q && (pages_q == page_index + 1'b1) && (pages_q < header_pages_q);
   assign room = RETURN_LINK || host_room;
   assign out_of_pages = RETURN_LINK && need_now && (free_pages == '0);
 
   always_comb begin
     take_word = 1'b0;
+    skip_word = 1'b0;
     start_discard = 1'b0;
     consume = 1'b0;
     if (state_q == S_FILL && !soft_reset) begin
@@ -193,6 +200,9 @@ module ingress_stream
         end else if (frame_full) begin
           consume = 1'b1;
           start_discard = 1'b1;
+        end else if (plcw_q || header_plcw) begin
+          consume = 1'b1;
+          skip_word = 1'b1;
         end else if (page_ready && write_slot) begin
           consume = 1'b1;
           take_word = 1'b1;
@@ -351,6 +361,7 @@ module ingress_stream
       pages_q <= '0;
       header_pages_q <= '0;
       discard_q <= 1'b0;
+      plcw_q <= 1'b0;
       overflow_q <= 1'b0;
       no_buffer_q <= 1'b0;
       free_index_q <= '0;
@@ -359,12 +370,16 @@ module ingress_stream
       pages_q <= '0;
       header_pages_q <= '0;
       discard_q <= 1'b0;
+      plcw_q <= 1'b0;
       overflow_q <= 1'b0;
       no_buffer_q <= 1'b0;
       free_index_q <= '0;
     end else begin
-      if (take_word) begin
+      if (take_word || skip_word) begin
         word_count_q <= word_count_q + 1'b1;
+      end
+      if (header_plcw && skip_word) begin
+        plcw_q <= 1'b1;
       end
       if (take_word && word_count_q == '0) begin
         header_pages_q <= word_pages;
@@ -411,7 +426,7 @@ module ingress_stream
   // PLCW FIELDS, DATA BYTES 5 AND 6
   if (RETURN_LINK) begin : g_plcw
     always_ff @(posedge clk) begin
-      if (take_word && word_count_q == WORD_W'(1)) begin
+      if (skip_word && word_count_q == WORD_W'(1)) begin
         retransmit_q <= head_q.data[19];
         report_q <= head_q.data[15:8];
       end

@@ -175,8 +175,8 @@ module leatherback_core
   logic [NUM_STREAMS-1:0][31:0] rd_data;
   logic [NUM_STREAMS-1:0] done_valid;
   logic [NUM_STREAMS-1:0][PAGE_W-1:0] done_first;
-  logic [1:0] done_cut;                       // transmit streams only
-  descriptor_t [1:0] done_desc;
+  logic [1:0] port_clear;                     // transmit A, B: the soft reset clears the port
+  logic [1:0] port_end;
   logic [NUM_STREAMS-1:0] out_fifo_write;
   egr_entry_t [NUM_STREAMS-1:0] out_fifo_data;
   logic [NUM_STREAMS-1:0][3:0] out_fifo_free;
@@ -529,12 +529,6 @@ module leatherback_core
   );
 
   // RETRANSMIT TRACKER
-  // A sequence-controlled forward frame cut off by a transmit reset is resent.
-  for (genvar i = 0; i < 2; i++) begin : g_cut
-    assign cut_valid[i] = done_valid[i] && done_cut[i] && (done_desc[i].dir == DIR_FWD) && (done_desc[i].cls == CLASS_SEQ);
-    assign cut_session[i] = done_desc[i].session[SESSION_W-1:0];
-  end
-
   retransmit_tracker u_tracker (
     .clk               (clk),
     .rst_n             (rst_core_n),
@@ -580,12 +574,17 @@ module leatherback_core
   );
 
   // EGRESS STREAMS
+  // Test mode resets a transmit port's stream but neither the port nor its FIFO.
+  assign port_clear[STREAM_A] = stream_reset[3] && !test_mode;
+  assign port_clear[STREAM_B] = stream_reset[4] && !test_mode;
+
   egress_stream #(
     .STREAM (STREAM_A)
   ) u_egress_a (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .soft_reset    (stream_reset[3]),
+    .port_clear    (port_clear[STREAM_A]),
     .take_ready    (take_ready[STREAM_A]),
     .grant_valid   (grant_valid[STREAM_A]),
     .grant_first   (grant_first[STREAM_A]),
@@ -607,8 +606,9 @@ module leatherback_core
     .rd_data       (rd_data[STREAM_A]),
     .done_valid    (done_valid[STREAM_A]),
     .done_first    (done_first[STREAM_A]),
-    .done_cut      (done_cut[STREAM_A]),
-    .done_desc     (done_desc[STREAM_A]),
+    .cut_valid     (cut_valid[STREAM_A]),
+    .cut_session   (cut_session[STREAM_A]),
+    .port_end      (port_end[STREAM_A]),
     .fifo_write    (out_fifo_write[STREAM_A]),
     .fifo_data     (out_fifo_data[STREAM_A]),
     .fifo_free     (out_fifo_free[STREAM_A]),
@@ -621,6 +621,7 @@ module leatherback_core
     .clk           (clk),
     .rst_n         (rst_core_n),
     .soft_reset    (stream_reset[4]),
+    .port_clear    (port_clear[STREAM_B]),
     .take_ready    (take_ready[STREAM_B]),
     .grant_valid   (grant_valid[STREAM_B]),
     .grant_first   (grant_first[STREAM_B]),
@@ -642,8 +643,9 @@ module leatherback_core
     .rd_data       (rd_data[STREAM_B]),
     .done_valid    (done_valid[STREAM_B]),
     .done_first    (done_first[STREAM_B]),
-    .done_cut      (done_cut[STREAM_B]),
-    .done_desc     (done_desc[STREAM_B]),
+    .cut_valid     (cut_valid[STREAM_B]),
+    .cut_session   (cut_session[STREAM_B]),
+    .port_end      (port_end[STREAM_B]),
     .fifo_write    (out_fifo_write[STREAM_B]),
     .fifo_data     (out_fifo_data[STREAM_B]),
     .fifo_free     (out_fifo_free[STREAM_B]),
@@ -656,6 +658,7 @@ module leatherback_core
     .clk           (clk),
     .rst_n         (rst_core_n),
     .soft_reset    (stream_reset[5]),
+    .port_clear    (1'b0),
     .take_ready    (take_ready[STREAM_HOST]),
     .grant_valid   (grant_valid[STREAM_HOST]),
     .grant_first   (grant_first[STREAM_HOST]),
@@ -677,8 +680,9 @@ module leatherback_core
     .rd_data       (rd_data[STREAM_HOST]),
     .done_valid    (done_valid[STREAM_HOST]),
     .done_first    (done_first[STREAM_HOST]),
-    .done_cut      (),
-    .done_desc     (),
+    .cut_valid     (),
+    .cut_session   (),
+    .port_end      (1'b0),
     .fifo_write    (out_fifo_write[STREAM_HOST]),
     .fifo_data     (out_fifo_data[STREAM_HOST]),
     .fifo_free     (out_fifo_free[STREAM_HOST]),
@@ -694,6 +698,7 @@ module leatherback_core
     .fifo_data  (out_fifo_data[STREAM_A]),
     .fifo_free  (out_fifo_free[STREAM_A]),
     .port_ready (port_ready[STREAM_A]),
+    .port_end   (port_end[STREAM_A]),
     .half_clk   (clk_half),
     .half_rst_n (port_rst_n[3]),
     .tx_ready   (txa_ready),
@@ -710,6 +715,7 @@ module leatherback_core
     .fifo_data  (out_fifo_data[STREAM_B]),
     .fifo_free  (out_fifo_free[STREAM_B]),
     .port_ready (port_ready[STREAM_B]),
+    .port_end   (port_end[STREAM_B]),
     .half_clk   (clk_half),
     .half_rst_n (port_rst_n[4]),
     .tx_ready   (txb_ready),

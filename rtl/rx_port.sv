@@ -132,7 +132,7 @@ module rx_port
     end else if (frame_open) begin
       in_frame <= 1'b1;
       byte_count <= '0;
-      crc <= 32'hFFFF_FFFF;
+      crc <= '0;
     end else if (accept) begin
       in_frame <= !last_byte;
       byte_count <= byte_count + 1'b1;

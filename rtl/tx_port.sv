@@ -11,6 +11,7 @@ module tx_port
   input  egr_entry_t fifo_data,
   output logic [3:0] fifo_free,
   output logic port_ready,                    // radio ready and port out of reset, clk_half register
+  output logic port_end,                      // toggles as a frame's last nibble is registered, clk_half register
 
   // TRANSMIT PINS
   input  logic half_clk,
@@ -141,7 +142,7 @@ module tx_port
           in_frame <= 1'b1;
           sending_crc <= 1'b0;
           first <= 1'b1;
-          crc <= 32'hFFFF_FFFF;
+          crc <= '0;
         end
       end else if (data_end) begin
         shift <= crc_next;
@@ -155,6 +156,15 @@ module tx_port
           sending_crc <= 1'b0;
         end
       end
+    end
+  end
+
+  // FRAME END
+  always_ff @(posedge half_clk or negedge half_rst_n) begin
+    if (!half_rst_n) begin
+      port_end <= 1'b0;
+    end else if (frame_end) begin
+      port_end <= !port_end;
     end
   end
 

@@ -52,7 +52,7 @@ All signal pins are 3.3 V pads. Inputs without a named clock are asynchronous.
    * - ``rxa_clk``, ``rxb_clk``
      - in
      - own
-     - receive clocks forwarded by the radio, up to 50 MHz, may stop
+     - receive clocks forwarded by the radio, up to 50 MHz, may stop once at least three rising edges have followed the last nibble of a frame
    * - ``rxa_data[3:0]``, ``rxa_valid``, ``rxa_start`` (and ``rxb_*``)
      - in
      - ``rxa_clk`` (``rxb_clk``)

@@ -151,7 +151,7 @@ The port is an SPI mode 0 slave. ``spi_mosi`` is sampled on each rising ``spi_sc
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only registers or to unused addresses are ignored. Counters are 16 bits, saturate at 0xFFFF and clear on any write.
+Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only registers or to unused addresses are ignored. A read of a write-only register returns 0. Counters are 16 bits and saturate at 0xFFFF.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``HOST_RESERVE``
      - RW
      - 48
-     - [8:0] pages that only the receive streams may take
+     - [8:0] pages that only the receive streams may take, at most 240, so that the host can always take a 16-page frame
    * - 0x05
      - ``FWD_QUOTA``
      - RW
@@ -218,54 +218,54 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - [7:0] number, [11:8] session: sets V(S), V(A) and the expected number. Ignored while the session's sequence-controlled forward queue holds a frame
    * - 0x10, 0x11, 0x12
      - ``FRAMES_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
-     - frames accepted by each ingress port
+     - frames accepted by each ingress port, PLCW frames included, whether the tracker takes or drops them
    * - 0x13, 0x14, 0x15
      - ``CRC_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
      - frames dropped for CRC
    * - 0x16, 0x17, 0x18
      - ``LENGTH_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
      - frames dropped for length
    * - 0x19
      - ``UNKNOWN_SESSION``
-     - RC
+     - RO, a write clears
      - 0
      - frames of every port with no valid session
    * - 0x1A
      - ``NO_BUFFER``
-     - RC
+     - RO, a write clears
      - 0
      - receive frames dropped for lack of pages
    * - 0x1B
      - ``SEQ_DROP``
-     - RC
+     - RO, a write clears
      - 0
      - sequence-controlled forward frames out of order
    * - 0x1C
      - ``QUOTA_DROP``
-     - RC
+     - RO, a write clears
      - 0
      - forward frames over their session's quota
    * - 0x1D
      - ``PLCW_ACCEPTED``
-     - RC
+     - RO, a write clears
      - 0
      - PLCWs accepted
    * - 0x1E
      - ``PLCW_DROPPED``
-     - RC
+     - RO, a write clears
      - 0
      - PLCWs outside the send window
    * - 0x1F
      - ``GOBACKS``
-     - RC
+     - RO, a write clears
      - 0
-     - go-backs of every session
+     - go-backs of every session, a transmit cut's go-back included. A reuse-limit flush is not a go-back
    * - 0x40 + 8s
      - ``SESS_CFG``
      - RW
@@ -295,7 +295,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``QUEUE_STATUS``
      - RO
      - 0
-     - frames queued: [7:0] forward sequence-controlled, [15:8] forward expedited, [23:16] return sequence-controlled, [31:24] return expedited
+     - frames queued: [7:0] forward sequence-controlled, [15:8] forward expedited, [23:16] return sequence-controlled, [31:24] return expedited. Each count saturates at 255
    * - 0x46 + 8s
      - ``FWD_PAGES``
      - RO

@@ -219,11 +219,8 @@ Readings of the interface note
 
 These points are open in the interface note. The bench takes the reading given here, or accepts both readings where it says so.
 
-- The note does not fix which frames FRAMES_RXA, FRAMES_RXB and FRAMES_HOST count. They may count only queued data frames, or every frame past length, CRC and lookup, PLCWs and frames dropped for sequence, quota or pages included. The bench accepts any value between the two. The RTL counts queued data frames and every PLCW on the receive ports, and only queued frames on the host port.
-- RC is read as "read, cleared by any write". A read must not clear a counter.
-- The value read from the write-only FLUSH and SEQ_SET is not checked.
+- The note fixes that FRAMES_RXA and FRAMES_RXB count PLCW frames, but not which other frames they and FRAMES_HOST count. The bench accepts any value from the queued data frames alone to every frame past length, CRC and lookup, PLCWs and frames dropped for sequence, quota or pages included. The RTL counts queued data frames and every PLCW on the receive ports, and only queued frames on the host port.
 - V(S) after a go-back may mean the send position or one past the highest number sent. The bench uses the second, generates stale PLCWs that both readings drop, and reads SEQ_STATUS only once the resend has caught up.
-- A reuse-limit flush replaces the go-back, so it does not count in GOBACKS. A go-back caused by a transmit reset may or may not count, and both are accepted.
 - The round-trip hold-off is applied to retransmit requests only. The bench spaces timer go-backs well beyond it.
 - A frame's pages for the quota and FREE_PAGES are (FL + 1) / 64 rounded up.
 - A PLCW frame of 6 bytes is a length error of its receive port.
@@ -239,6 +236,7 @@ Not covered
 - The test mode run resets transmit A and B only together, since test mode allows one SPI access per entry, and does not check that ``txa_clk`` and ``txb_clk`` toggle on every falling edge of ``clk``.
 - PLCWs for one session from both receive ports in one core cycle. The two crossings cannot be aligned to one cycle from the pins.
 - A receive clock that stops in mid-frame.
+- The value read from the write-only FLUSH and SEQ_SET.
 - Read conflicts in a bank and table arbitration, which are invisible at the pins except through the rate figure. Write conflicts are reached only by the buffer run's stage that leaves one bank free. The grant-to-first-word bound is checked by the monitor, but only in its own build, so the sign-off's bench, coverage and mutant checks do not include it.
 - A change of a session's channel or SCID while it has frames queued.
 - The exact cycle in which a receive port's soft reset ends, which has no pin. The sweep brackets it.

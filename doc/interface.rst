@@ -332,13 +332,13 @@ One forward and one return frame can be granted in each core cycle. A granted fr
 Go-back-N
 ---------
 
-For each forward session the chip keeps V(S), the number of the next sequence-controlled frame to send, and V(A), the oldest unacknowledged one. A sent sequence-controlled frame stays queued until it is acknowledged. A PLCW with report value R is checked as follows.
+For each forward session the chip keeps V(S), the number of the next sequence-controlled frame to send, and V(A), the oldest unacknowledged one. A sequence-controlled frame counts as sent when it is granted to its channel, which can be some microseconds before its first nibble leaves the pins. A sent sequence-controlled frame stays queued until it is acknowledged. A PLCW with report value R is checked as follows.
 
 1. R is accepted only when (R - V(A)) mod 256 is at most (V(S) - V(A)) mod 256. Any other PLCW is dropped, counted, and sets ``IRQ_STATUS`` bit 17.
 2. Every frame before R is acknowledged and released, and V(A) becomes R. A frame that is being sent is released when its send ends. If the send position lies behind R, it moves up to R, so an acknowledged frame is never sent again. No sequence-controlled frame of the session is granted, and no go-back taken, until the released frames have left the queue.
 3. If the retransmit flag is set and frames remain outstanding, the send position goes back to V(A), unless the flag is held off. Frames are then sent again from V(A), re-read from the buffer.
 
-A set flag is held off while the send position has not yet passed the last frame sent before the previous go-back, and, if it reports the same R as that go-back, until the session's round-trip hold-off has passed since the last resent frame left the chip. So one lost frame costs one go-back, however many repeated requests are still in flight.
+A set flag is held off while the send position has not yet passed the last frame sent before the previous go-back, and, if it reports the same R as that go-back, until the session's round-trip hold-off has passed since the last resent frame was sent. So one lost frame costs one go-back, however many repeated requests are still in flight.
 
 The acknowledgement timer resends a frame that the receiver never saw, such as the last frame of a burst. It restarts whenever a sequence-controlled frame is sent or V(A) advances, and counts only while the window is open and frames are outstanding. When it runs out, the session goes back to V(A) as for a set flag.
 

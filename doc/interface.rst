@@ -316,7 +316,7 @@ A forward frame is checked in this order, and the first failure drops it and is 
 1. CRC and length.
 2. Session lookup.
 3. Sequence: a sequence-controlled frame is accepted only when its number equals the session's expected number, which then advances by one. The expected number is readable in ``SEQ_STATUS``, so the host can resend a lost frame.
-4. Quota: the frame's pages and those the session already holds in forward queues must not exceed ``FWD_QUOTA``. A frame dropped here does not advance the expected number.
+4. Quota: the frame's pages and the pages the session already holds (``FWD_PAGES``, which falls when the pages return to the free list) must not exceed ``FWD_QUOTA``. A frame dropped here does not advance the expected number.
 
 The host stream takes a new page only while ``FREE_PAGES`` is above ``HOST_RESERVE``. The receive streams may take every page, so with the reset values the receive channels have 48 pages (three maximum frames) that the host cannot take. ``FWD_QUOTA``'s reset value, 104, is half of the pages the host may use, so two overlapping passes both get room.
 
@@ -383,6 +383,8 @@ Requests that meet
      - egress reads go first, the others in round robin; invisible at the pins
    * - PLCWs for one session from both receive ports in one cycle
      - receive A's is taken first
+   * - frames of one return queue from both receive ports
+     - a frame joins its queue when its checks end in the core. Frames whose last nibbles come less than three periods of the slower receive clock and 100 core cycles apart (893 ns at 50 MHz) may be queued in either order, and frames further apart are queued in the order of their last nibbles
    * - PLCW against a send in progress
      - an acknowledged frame on the wire is sent whole and freed at its end; a go-back applies to the next grant
    * - window closes against a grant
@@ -391,6 +393,8 @@ Requests that meet
      - takes effect for the next lookup and grant; queued frames keep their session, and a cleared valid bit stops forward grants but not return ones
    * - ``FLUSH`` or reuse-limit flush against an enqueue
      - the frame is checked against the expected number set by the flush
+   * - PLCW against ``FLUSH`` of its session
+     - a PLCW taken before the flush is folded into it, and one taken after it meets V(S) = V(A) and is dropped unless R = V(A). A PLCW is taken by the tracker at most three rising edges of its receive clock and 100 core cycles after the edge that samples its last nibble (893 ns at 50 MHz). The host reads the expected number in ``SEQ_STATUS`` once the flush has ended
    * - soft reset against traffic
      - as in the reset table; the other ports carry on
 

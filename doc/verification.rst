@@ -250,7 +250,7 @@ Four checks of the models run failed on the RTL and were narrowed to what the in
 - M1. A frame could still leave when ``txa_ready`` rose at the FLUSH write's 48th edge (``BENCH FAIL 136957.0 ns: M1 flush 0 cycles from txa_ready: number 0 left after the FLUSH write``). The note gives no latency from the 48th edge to the write taking effect, so the stage now lets the frame leave as long as no earlier ``txa_ready`` in the sweep held it back, and the frame must not count as sent. The run prints the last cycle at which a frame left.
 - FREE_PAGES read at once after the traffic stopped gave ``register 0x09 reads 000000ff, expected 00000100``, and the last page came back 11.8 us later. The note bounds no time for pages freed by an acknowledgement or a flush, so the count is now polled, and a return after more than 7 us is printed.
 - P2 also accepts the order n + 1, n + 2, n, n + 1, n + 2, because two frames can be granted before the go-back is taken.
-- M3 also accepts n, n + 1 (a resend of n granted before the PLCW was taken), because the PLCW takes about 12 core cycles from its last nibble and the note gives no bound. The run prints the last cycle at which this happened.
+- M3 also accepts n, n + 1 (a resend of n granted before the PLCW was taken), because the PLCW takes about 12 core cycles from its last nibble, well within the note's bound. The run prints the last cycle at which this happened.
 
 The other weaknesses we know of:
 

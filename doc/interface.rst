@@ -122,7 +122,7 @@ A frame on every port is the transfer frame (5 header bytes and the data field) 
 
 A frame is accepted only when it holds 6 to 1,024 bytes before the CRC (FL from 5 to 1023), its CRC is right and its SCID names a valid session. A return frame of PDU type 1 must hold at least 7 bytes. A port reads exactly FL + 5 bytes after a start, CRC included, so a frame with a wrong FL is misframed until the next start. A start inside a frame ends the frame in progress as a length error and opens a new one. Bytes outside a frame are ignored and not counted. An oversize frame is read to its end and dropped.
 
-The CRC-32 uses the generator x^32 + x^23 + x^21 + x^11 + x^2 + 1 over the header and data, most significant bit first, with the register preset to all ones and no final inversion. The CRC is checked and stripped at ingress and regenerated at egress, so the header and data leave the chip exactly as they came in.
+The CRC-32 is that of the CCSDS Proximity-1 Space Link Protocol, Coding and Synchronization Sublayer, annex C. It uses the generator x^32 + x^23 + x^21 + x^11 + x^2 + 1 over the header and data, most significant bit first, with the register preset to all zeros and no final inversion. The CRC is checked and stripped at ingress and regenerated at egress, so the header and data leave the chip exactly as they came in.
 
 A PLCW is the first two data bytes of a return frame of PDU type 1 (bytes 5 and 6). Its bits, from the first transmitted, are the format identifier (1), the SPDU type (2), the physical channel (1), the retransmit flag (1), the expedited frame counter (3) and the report value R (8). Only the retransmit flag and R are used.
 

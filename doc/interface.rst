@@ -129,7 +129,7 @@ A PLCW is the first two data bytes of a return frame of PDU type 1 (bytes 5 and 
 Port timing
 -----------
 
-**Receive.** On each rising ``rxa_clk`` with ``rxa_valid`` high, ``rxa_data`` carries one nibble, high nibble of each byte first. ``rxa_start`` marks the first nibble of a frame and is only read when ``rxa_valid`` is high. Cycles with ``rxa_valid`` low are pauses. The radio has no ready signal, so a frame that finds no free page is dropped and counted.
+**Receive.** On each rising ``rxa_clk`` with ``rxa_valid`` high, ``rxa_data`` carries one nibble, high nibble of each byte first. ``rxa_start`` marks the first nibble of a frame and is only read when ``rxa_valid`` is high. Cycles with ``rxa_valid`` low are pauses. The radio has no ready signal, so a frame of PDU type 0 that finds no free page is dropped and counted.
 
 **Transmit.** Every rising ``txa_clk`` edge finds a stable nibble. ``txa_valid`` is high for every nibble of a frame, and ``txa_start`` with the first. Frames leave back to back with no idle nibble while frames are eligible and the radio is ready. A frame starts only while ``txa_ready`` is high, as seen after its synchronizer (at most 4 core cycles). Once started, a frame is sent to its end.
 
@@ -205,7 +205,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``FREE_PAGES``
      - RO
      - 256
-     - [8:0] pages on the free list
+     - [8:0] pages on the free list, which a PLCW frame never takes
    * - 0x0A
      - ``FLUSH``
      - WO
@@ -240,7 +240,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``NO_BUFFER``
      - RO, a write clears
      - 0
-     - receive frames dropped for lack of pages
+     - receive frames of PDU type 0 dropped for lack of pages
    * - 0x1B
      - ``SEQ_DROP``
      - RO, a write clears
@@ -309,7 +309,7 @@ A session's window is open while (``TIME`` - ``WIN_START``) mod 2^32 is less tha
 Sessions and queues
 -------------------
 
-Each session has four queues: forward and return, each in two classes. A frame's SCID is compared with every valid ``SESS_CFG`` entry, and the lowest matching session takes it. A return frame of PDU type 0 joins the return queue of its class. A return frame of PDU type 1 is a PLCW report for the session's forward link, and is not passed to the host. A forward frame joins the forward queue of its class, and leaves on the session's channel.
+Each session has four queues: forward and return, each in two classes. A frame's SCID is compared with every valid ``SESS_CFG`` entry, and the lowest matching session takes it. A return frame of PDU type 0 joins the return queue of its class. A return frame of PDU type 1 is a PLCW report for the session's forward link. Its report reaches the tracker whatever the free count, and it is not passed to the host. A forward frame joins the forward queue of its class, and leaves on the session's channel.
 
 A forward frame is checked in this order, and the first failure drops it and is counted:
 

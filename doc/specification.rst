@@ -12,7 +12,7 @@ Six ports use the buffer. Three write into it and three read from it, each throu
 
 - **Forward.** ``host_in_port`` takes bytes on ``host_clk``, checks the CRC-32, parses the header and writes 32-bit words into its ingress crossing FIFO. The host ``ingress_stream`` looks up the session, checks the sequence number and the session's quota, allocates pages, writes the words into the banks and enqueues the frame on the session's forward queue of its class. The forward arbiter grants the frame to the egress stream of the session's channel, which walks the pages, reads the banks and fills its egress crossing FIFO. ``tx_port`` A or B regenerates the CRC and sends nibbles with a forwarded clock.
 - **Return.** Each ``rx_port`` takes nibbles on its forwarded receive clock, and its ingress stream enqueues the frame on a return queue. The return arbiter grants to the host egress stream, and ``host_out_port`` sends bytes to the host.
-- **Acknowledgements.** A return frame of PDU type 1 carries a PLCW. Its ingress stream hands the report to ``retransmit_tracker`` once the CRC has checked, and writes no pages for it. The tracker releases acknowledged frames and moves a session's send position back for a go-back.
+- **Acknowledgements.** A return frame of PDU type 1 carries a PLCW. Its ingress stream takes no page for it at any point and hands the report to ``retransmit_tracker`` once the CRC has checked, whatever the free count. The tracker releases acknowledged frames and moves a session's send position back for a go-back.
 
 Because the CRC is stripped at ingress and regenerated at egress, a frame occupies at most 1,024 bytes (16 pages) of buffer.
 

@@ -361,7 +361,7 @@ A soft reset from ``CONTROL`` lasts exactly 64 core cycles (533 ns) and then is 
    * - receive or host input port
      - pins ignored (``host_fwd_ready`` low); the frame in flight is dropped and its pages freed, uncounted; queued frames stay
    * - transmit or host output port
-     - outputs go low at once; a return or expedited frame being sent is lost and its pages freed; a cut sequence-controlled frame stays queued and the session goes back to V(A), without counting against the reuse limit; queued frames are sent after the reset
+     - outputs go low at once. Every return or expedited frame granted to the port whose end has not left its pins is lost and its pages freed. Every sequence-controlled frame granted to a transmit port whose end has not left its pins stays queued and sends its session back to V(A) once, without counting against the reuse limit. A frame's end has left the transmit pins when its last nibble has stood on them for a full ``clk_half`` period before the reset asserts, up to the rising edge of the forwarded clock that captures it. Queued frames are sent after the reset
    * - ``rst_n``
      - every port, queue and register
 
@@ -421,7 +421,7 @@ With ``test_mode`` high every clock is taken from ``clk`` and only ``rst_n`` res
    * - SPI
      - the bit counter is cleared only by ``rst_n`` and counts every rising edge of ``clk`` while ``test_mode`` is high. The port therefore takes one access after ``test_mode`` rises or ``rst_n`` rises, whose first bit is sampled on the first rising edge of ``clk``, with ``spi_cs_n`` low from that edge to the end of the access. Later accesses are undefined until the next ``rst_n``
    * - soft reset of a transmit or host output port
-     - lasts 64 ``clk`` cycles. The port's stream in the core acts as in functional mode (reset table): the frame that it is sending is cut, a cut return or expedited frame is lost and its pages freed, and a cut sequence-controlled frame stays queued and its session goes back to V(A). No word reaches the port's crossing FIFO in those 64 cycles. The port itself and its FIFO are not reset, and the outputs do not go low, so the words already in the FIFO are sent
+     - lasts 64 ``clk`` cycles. Only the frame that the port's stream in the core is sending is cut. A cut return or expedited frame is lost and its pages freed, and a cut sequence-controlled frame stays queued and its session goes back to V(A). No word reaches the port's crossing FIFO in those 64 cycles. The port itself and its FIFO are not reset, and the outputs do not go low, so the words already in the FIFO are sent
    * - soft reset of a receive or host input port
      - undefined: the port is not reset, and what its stream takes from the frames at its pins is undefined until the next ``rst_n``
 

@@ -271,8 +271,8 @@ Every crossing between asynchronous clocks is one of the following, and no other
      - ``clk_core`` to ``host_clk``
      - ``crossing_fifo``
    * - ``txa_ready``, ``txb_ready``
-     - pins to ``clk_core``
-     - ``sync_cell``
+     - pins to ``clk_half``
+     - ``sync_cell`` in ``tx_port``, whose output the core reads directly as a synchronous path with latency
    * - host reserve status
      - ``clk_core`` to ``host_clk``
      - ``sync_cell`` on a level, joined with the FIFO level in ``host_in_port``

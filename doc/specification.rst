@@ -377,7 +377,7 @@ Clock tree synthesis must place all ten SRAM clock pins between 0.9 and 1.5 ns a
 Transmit clock
 --------------
 
-Transmit data leave on the rising edge of ``clk_half``. The forwarded clock ``txa_clk`` (and ``txb_clk``) is a second divide-by-2 clocked on the falling edge of ``clk_core``, so it rises 1.5 core periods after each data change. Each channel's forwarded clock divider sits with that channel's output flops, and clock and data leave through the same pad cell type into the same 10 pF (about 4.3 ns for ``sg13g2_IOPadOut16mA`` at the slow corner).
+Transmit data leave on the rising edge of ``clk_half``. The forwarded clock ``txa_clk`` (and ``txb_clk``) is a second divide-by-2 clocked on the falling edge of ``clk_core``, so it rises 1.5 core periods after each data change. Each channel's forwarded clock divider sits with that channel's output flops, and clock and data leave through the same pad cell type into the same 10 pF (about 4.2 ns for ``sg13g2_IOPadOut30mA`` at the slow corner).
 
 The radio needs data 7.5 ns before the forwarded edge (the output budget) and has no hold requirement beyond it.
 
@@ -396,14 +396,14 @@ The radio needs data 7.5 ns before the forwarded edge (the output budget) and ha
    * - uncertainty of ``txa_fwd``
      - -0.500
      - -0.050
-   * - OCV on the two pads (5% of 4.3 ns each)
-     - -0.430
-     - -0.430
+   * - OCV on the two pads (5% of 4.2 ns each)
+     - -0.420
+     - -0.420
    * - flop, wire and clock branch mismatch (estimate)
      - -1.000
      - -1.000
    * - **margin**
-     - **about 3.0**
+     - **about 3.1**
      - **about 2.7**
 
 A forwarded clock from the same edge as the data would leave 9.2 ns for setup and no hold margin at all, and an inverted ``clk_half`` would leave 0.83 ns for setup. The 1.5-period phase divides the period in favour of the 7.5 ns setup budget. Note that the falling edge of ``clk`` moves with its duty cycle: 45% to 55% at the ``clk`` pin shifts the forwarded edge by 0.42 ns either way, which the margins cover.
@@ -411,9 +411,9 @@ A forwarded clock from the same edge as the data would leave 9.2 ns for setup an
 SPI timing
 ----------
 
-The SPI slave samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes ``spi_miso`` on the rising edge just after the master has sampled the previous bit. The output path then has a whole period. The outside needs the bit at the pin 45 ns before the master's sampling edge (45% of 100 ns), and setup uncertainty is 3 ns. The path from the ``spi_sclk`` pad through its tree, the flop and the ``spi_miso`` pad into 5 pF may take 52 ns. It takes about 5.4 ns at the slow corner (0.9 ns input pad, 0.5 ns tree, 0.4 ns flop, 0.2 ns wire, 3.4 ns for an ``sg13g2_IOPadOut16mA`` into 5 pF), which leaves about 46 ns.
+The SPI slave samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes ``spi_miso`` on the rising edge just after the master has sampled the previous bit. The output path then has a whole period. The outside needs the bit at the pin 45 ns before the master's sampling edge (45% of 100 ns), and setup uncertainty is 3 ns. The path from the ``spi_sclk`` pad through its tree, the flop and the ``spi_miso`` pad into 5 pF may take 52 ns. It takes about 5.6 ns at the slow corner (0.9 ns input pad, 0.5 ns tree, 0.4 ns flop, 0.2 ns wire, 3.6 ns for an ``sg13g2_IOPadOut30mA`` into 5 pF), which leaves about 46 ns.
 
-A falling-edge launch would have left 50 - 45 - 3 = 2 ns for the same 5.4 ns. On the hold side, the master's hold of the previous bit on the launching edge is met by the path's own delay, about 1.8 ns at the fast corner.
+A falling-edge launch would have left 50 - 45 - 3 = 2 ns for the same 5.6 ns. On the hold side, the master's hold of the previous bit on the launching edge is met by the path's own delay, about 1.8 ns at the fast corner.
 
 The inputs ``spi_mosi`` and ``spi_cs_n`` are captured on the rising edge, with 45% of the period allowed to the outside and the rest to the pad and tree.
 

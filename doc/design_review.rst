@@ -167,7 +167,7 @@ Bench runs are named by their plusarg name.
    * - R31
      - The constraints bounded every path between ``clk_core`` and ``clk_half`` by one core period without clock latency and checked no hold, as for unrelated clocks. Read with latency on run 026's layout, the radio ready synchronizer's output into the scheduler (``grant_first``, ``seq_turn``, ``exp_turn``) was 0.43 ns short at the slow corner, because ``clk_half`` reached its flops 0.96 ns after ``clk_core``, and the 62 paths into the scheduler and the egress streams, where one bit reaches several flops, had no hold check at all.
      - serious
-     - Only the transmit FIFOs' pointers and words keep the bound. Every other path between the two clocks (reset synchronizers, ready, scan inputs behind lockup latches) is timed as synchronous with latency, in the flow, at sign-off and in flat timing, and the divider leads by up to 1.5 ns at the tree step to win back the ready path's setup. A trial build with a ``clk_core`` register on ``port_ready`` failed the models run's M2 stage (a frame went out that the stage expected to be acknowledged first, and GOBACKS read 2 for 1). That was not traced to its end, so the RTL stays as it is.
+     - The transmit FIFOs' pointers and words keep the bound, and so do the reset inputs of the transmit reset synchronizers, without a removal check. Every other path between the two clocks (ready, scan inputs behind lockup latches) is timed as synchronous with latency, in the flow, at sign-off and in flat timing, and the divider leads by up to 1.5 ns at the tree step to win back the ready path's setup. A trial build with a ``clk_core`` register on ``port_ready`` failed the models run's M2 stage (a frame went out that the stage expected to be acknowledged first, and GOBACKS read 2 for 1). That was not traced to its end, so the RTL stays as it is.
      - core sign-off setup and hold in ``func``, flat timing, ``tb/lb_fifo_word_check.sv`` in ``make first-word``
 
 Every bench run named here passes on the current RTL (run record 005), and both models pass with the rules that their counterexamples added (models note). The checks of R8, R9, R10 and R14 come with the clock trees and sign-off timing, and have not been run yet.

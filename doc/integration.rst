@@ -116,11 +116,9 @@ Both rest on the phase of the forwarded clocks against ``clk_half``. One divider
 - ``txa_fwd`` and ``txb_fwd`` are generated on the chip's ports ``txa_clk`` and ``txb_clk`` from ``clk``, through the core's clock-to-output arc and the pad.
 - Flat timing reads both final netlists and both sets of parasitics, because the chip's own run times the core by its Liberty only.
 
-The following are open.
+Both levels went through sign-off with the new input minima, the chip's transmit multicycle and the views written without the driving cell in run 018, and the chip's timing passes on them.
 
-- The same comparison with flat timing calls for tighter output budgets in the core, a maximum of 14.35 ns on the host outputs and 50.00 ns on ``spi_miso``, and a minimum of -2.25 ns on the transmit outputs. They are not applied yet.
-- The core's ``shift`` budgets are still 2.05 to 20.95 ns on inputs and 1.15 to 24.55 ns on outputs, from the mean arrival of ``scan_clk``. They follow the earlier tester allowance of 2 to 20 ns and have not been derived again from the tester timing of the specification.
-- Both levels went through sign-off with the new input minima, the chip's transmit multicycle and the views written without the driving cell in run 018, and the chip's timing passes on them.
+One item is still open. The same comparison with flat timing calls for tighter output budgets in the core, a maximum of 14.35 ns on the host outputs and 50.00 ns on ``spi_miso``, and a minimum of -2.25 ns on the transmit outputs. They are not applied yet.
 
 Test
 ----

@@ -52,7 +52,7 @@ All signal pins are 3.3 V pads. Inputs without a named clock are asynchronous.
    * - ``rxa_clk``, ``rxb_clk``
      - in
      - own
-     - receive clocks forwarded by the radio, up to 50 MHz, may stop
+     - receive clocks forwarded by the radio, up to 50 MHz, may stop once at least three rising edges have followed the last nibble of a frame
    * - ``rxa_data[3:0]``, ``rxa_valid``, ``rxa_start`` (and ``rxb_*``)
      - in
      - ``rxa_clk`` (``rxb_clk``)
@@ -122,14 +122,14 @@ A frame on every port is the transfer frame (5 header bytes and the data field) 
 
 A frame is accepted only when it holds 6 to 1,024 bytes before the CRC (FL from 5 to 1023), its CRC is right and its SCID names a valid session. A return frame of PDU type 1 must hold at least 7 bytes. A port reads exactly FL + 5 bytes after a start, CRC included, so a frame with a wrong FL is misframed until the next start. A start inside a frame ends the frame in progress as a length error and opens a new one. Bytes outside a frame are ignored and not counted. An oversize frame is read to its end and dropped.
 
-The CRC-32 uses the generator x^32 + x^23 + x^21 + x^11 + x^2 + 1 over the header and data, most significant bit first, with the register preset to all ones and no final inversion. The CRC is checked and stripped at ingress and regenerated at egress, so the header and data leave the chip exactly as they came in.
+The CRC-32 is that of the CCSDS Proximity-1 Space Link Protocol, Coding and Synchronization Sublayer, annex C. It uses the generator x^32 + x^23 + x^21 + x^11 + x^2 + 1 over the header and data, most significant bit first, with the register preset to all zeros and no final inversion. The CRC is checked and stripped at ingress and regenerated at egress, so the header and data leave the chip exactly as they came in.
 
 A PLCW is the first two data bytes of a return frame of PDU type 1 (bytes 5 and 6). Its bits, from the first transmitted, are the format identifier (1), the SPDU type (2), the physical channel (1), the retransmit flag (1), the expedited frame counter (3) and the report value R (8). Only the retransmit flag and R are used.
 
 Port timing
 -----------
 
-**Receive.** On each rising ``rxa_clk`` with ``rxa_valid`` high, ``rxa_data`` carries one nibble, high nibble of each byte first. ``rxa_start`` marks the first nibble of a frame and is only read when ``rxa_valid`` is high. Cycles with ``rxa_valid`` low are pauses. The radio has no ready signal, so a frame that finds no free page is dropped and counted.
+**Receive.** On each rising ``rxa_clk`` with ``rxa_valid`` high, ``rxa_data`` carries one nibble, high nibble of each byte first. ``rxa_start`` marks the first nibble of a frame and is only read when ``rxa_valid`` is high. Cycles with ``rxa_valid`` low are pauses. The radio has no ready signal, so a frame of PDU type 0 that finds no free page is dropped and counted.
 
 **Transmit.** Every rising ``txa_clk`` edge finds a stable nibble. ``txa_valid`` is high for every nibble of a frame, and ``txa_start`` with the first. Frames leave back to back with no idle nibble while frames are eligible and the radio is ready. A frame starts only while ``txa_ready`` is high, as seen after its synchronizer (at most 4 core cycles). Once started, a frame is sent to its end.
 
@@ -151,7 +151,7 @@ The port is an SPI mode 0 slave. ``spi_mosi`` is sampled on each rising ``spi_sc
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only registers or to unused addresses are ignored. Counters are 16 bits, saturate at 0xFFFF and clear on any write.
+Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only registers or to unused addresses are ignored. A read of a write-only register returns 0. Counters are 16 bits and saturate at 0xFFFF.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``HOST_RESERVE``
      - RW
      - 48
-     - [8:0] pages that only the receive streams may take
+     - [8:0] pages that only the receive streams may take, at most 240, so that the host can always take a 16-page frame
    * - 0x05
      - ``FWD_QUOTA``
      - RW
@@ -205,7 +205,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``FREE_PAGES``
      - RO
      - 256
-     - [8:0] pages on the free list
+     - [8:0] pages on the free list, which a PLCW frame never takes
    * - 0x0A
      - ``FLUSH``
      - WO
@@ -218,54 +218,54 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - [7:0] number, [11:8] session: sets V(S), V(A) and the expected number. Ignored while the session's sequence-controlled forward queue holds a frame
    * - 0x10, 0x11, 0x12
      - ``FRAMES_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
-     - frames accepted by each ingress port
+     - frames accepted by each ingress port, PLCW frames included, whether the tracker takes or drops them
    * - 0x13, 0x14, 0x15
      - ``CRC_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
      - frames dropped for CRC
    * - 0x16, 0x17, 0x18
      - ``LENGTH_RXA``, ``_RXB``, ``_HOST``
-     - RC
+     - RO, a write clears
      - 0
      - frames dropped for length
    * - 0x19
      - ``UNKNOWN_SESSION``
-     - RC
+     - RO, a write clears
      - 0
      - frames of every port with no valid session
    * - 0x1A
      - ``NO_BUFFER``
-     - RC
+     - RO, a write clears
      - 0
-     - receive frames dropped for lack of pages
+     - receive frames of PDU type 0 dropped for lack of pages
    * - 0x1B
      - ``SEQ_DROP``
-     - RC
+     - RO, a write clears
      - 0
      - sequence-controlled forward frames out of order
    * - 0x1C
      - ``QUOTA_DROP``
-     - RC
+     - RO, a write clears
      - 0
      - forward frames over their session's quota
    * - 0x1D
      - ``PLCW_ACCEPTED``
-     - RC
+     - RO, a write clears
      - 0
      - PLCWs accepted
    * - 0x1E
      - ``PLCW_DROPPED``
-     - RC
+     - RO, a write clears
      - 0
      - PLCWs outside the send window
    * - 0x1F
      - ``GOBACKS``
-     - RC
+     - RO, a write clears
      - 0
-     - go-backs of every session
+     - go-backs of every session, a transmit cut's go-back included. A reuse-limit flush is not a go-back
    * - 0x40 + 8s
      - ``SESS_CFG``
      - RW
@@ -295,7 +295,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``QUEUE_STATUS``
      - RO
      - 0
-     - frames queued: [7:0] forward sequence-controlled, [15:8] forward expedited, [23:16] return sequence-controlled, [31:24] return expedited
+     - frames queued: [7:0] forward sequence-controlled, [15:8] forward expedited, [23:16] return sequence-controlled, [31:24] return expedited. Each count saturates at 255
    * - 0x46 + 8s
      - ``FWD_PAGES``
      - RO
@@ -309,14 +309,14 @@ A session's window is open while (``TIME`` - ``WIN_START``) mod 2^32 is less tha
 Sessions and queues
 -------------------
 
-Each session has four queues: forward and return, each in two classes. A frame's SCID is compared with every valid ``SESS_CFG`` entry, and the lowest matching session takes it. A return frame of PDU type 0 joins the return queue of its class. A return frame of PDU type 1 is a PLCW report for the session's forward link, and is not passed to the host. A forward frame joins the forward queue of its class, and leaves on the session's channel.
+Each session has four queues: forward and return, each in two classes. A frame's SCID is compared with every valid ``SESS_CFG`` entry, and the lowest matching session takes it. A return frame of PDU type 0 joins the return queue of its class. A return frame of PDU type 1 is a PLCW report for the session's forward link. Its report reaches the tracker whatever the free count, and it is not passed to the host. A forward frame joins the forward queue of its class, and leaves on the session's channel.
 
 A forward frame is checked in this order, and the first failure drops it and is counted:
 
 1. CRC and length.
 2. Session lookup.
 3. Sequence: a sequence-controlled frame is accepted only when its number equals the session's expected number, which then advances by one. The expected number is readable in ``SEQ_STATUS``, so the host can resend a lost frame.
-4. Quota: the frame's pages and those the session already holds in forward queues must not exceed ``FWD_QUOTA``. A frame dropped here does not advance the expected number.
+4. Quota: the frame's pages and the pages the session already holds (``FWD_PAGES``, which falls when the pages return to the free list) must not exceed ``FWD_QUOTA``. A frame dropped here does not advance the expected number.
 
 The host stream takes a new page only while ``FREE_PAGES`` is above ``HOST_RESERVE``. The receive streams may take every page, so with the reset values the receive channels have 48 pages (three maximum frames) that the host cannot take. ``FWD_QUOTA``'s reset value, 104, is half of the pages the host may use, so two overlapping passes both get room.
 
@@ -332,13 +332,13 @@ One forward and one return frame can be granted in each core cycle. A granted fr
 Go-back-N
 ---------
 
-For each forward session the chip keeps V(S), the number of the next sequence-controlled frame to send, and V(A), the oldest unacknowledged one. A sent sequence-controlled frame stays queued until it is acknowledged. A PLCW with report value R is checked as follows.
+For each forward session the chip keeps V(S), the number of the next sequence-controlled frame to send, and V(A), the oldest unacknowledged one. A sequence-controlled frame counts as sent when it is granted to its channel, which can be some microseconds before its first nibble leaves the pins. A sent sequence-controlled frame stays queued until it is acknowledged. A PLCW with report value R is checked as follows.
 
 1. R is accepted only when (R - V(A)) mod 256 is at most (V(S) - V(A)) mod 256. Any other PLCW is dropped, counted, and sets ``IRQ_STATUS`` bit 17.
 2. Every frame before R is acknowledged and released, and V(A) becomes R. A frame that is being sent is released when its send ends. If the send position lies behind R, it moves up to R, so an acknowledged frame is never sent again. No sequence-controlled frame of the session is granted, and no go-back taken, until the released frames have left the queue.
 3. If the retransmit flag is set and frames remain outstanding, the send position goes back to V(A), unless the flag is held off. Frames are then sent again from V(A), re-read from the buffer.
 
-A set flag is held off while the send position has not yet passed the last frame sent before the previous go-back, and, if it reports the same R as that go-back, until the session's round-trip hold-off has passed since the last resent frame left the chip. So one lost frame costs one go-back, however many repeated requests are still in flight.
+A set flag is held off while the send position has not yet passed the last frame sent before the previous go-back, and, if it reports the same R as that go-back, until the session's round-trip hold-off has passed since the last resent frame was sent. So one lost frame costs one go-back, however many repeated requests are still in flight.
 
 The acknowledgement timer resends a frame that the receiver never saw, such as the last frame of a burst. It restarts whenever a sequence-controlled frame is sent or V(A) advances, and counts only while the window is open and frames are outstanding. When it runs out, the session goes back to V(A) as for a set flag.
 
@@ -361,7 +361,7 @@ A soft reset from ``CONTROL`` lasts exactly 64 core cycles (533 ns) and then is 
    * - receive or host input port
      - pins ignored (``host_fwd_ready`` low); the frame in flight is dropped and its pages freed, uncounted; queued frames stay
    * - transmit or host output port
-     - outputs go low at once; a return or expedited frame being sent is lost and its pages freed; a cut sequence-controlled frame stays queued and the session goes back to V(A), without counting against the reuse limit; queued frames are sent after the reset
+     - outputs go low at once. Every return or expedited frame granted to the port whose end has not left its pins is lost and its pages freed. Every sequence-controlled frame granted to a transmit port whose end has not left its pins stays queued and sends its session back to V(A) once, without counting against the reuse limit. A frame's end has left the transmit pins when its last nibble has stood on them for a full ``clk_half`` period before the reset asserts, up to the rising edge of the forwarded clock that captures it. Queued frames are sent after the reset
    * - ``rst_n``
      - every port, queue and register
 
@@ -383,6 +383,8 @@ Requests that meet
      - egress reads go first, the others in round robin; invisible at the pins
    * - PLCWs for one session from both receive ports in one cycle
      - receive A's is taken first
+   * - frames of one return queue from both receive ports
+     - a frame joins its queue when its checks end in the core. Frames whose last nibbles come less than three periods of the slower receive clock and 100 core cycles apart (893 ns at 50 MHz) may be queued in either order, and frames further apart are queued in the order of their last nibbles
    * - PLCW against a send in progress
      - an acknowledged frame on the wire is sent whole and freed at its end; a go-back applies to the next grant
    * - window closes against a grant
@@ -391,6 +393,8 @@ Requests that meet
      - takes effect for the next lookup and grant; queued frames keep their session, and a cleared valid bit stops forward grants but not return ones
    * - ``FLUSH`` or reuse-limit flush against an enqueue
      - the frame is checked against the expected number set by the flush
+   * - PLCW against ``FLUSH`` of its session
+     - a PLCW taken before the flush is folded into it, and one taken after it meets V(S) = V(A) and is dropped unless R = V(A). A PLCW is taken by the tracker at most three rising edges of its receive clock and 100 core cycles after the edge that samples its last nibble (893 ns at 50 MHz). The host reads the expected number in ``SEQ_STATUS`` once the flush has ended
    * - soft reset against traffic
      - as in the reset table; the other ports carry on
 
@@ -417,7 +421,7 @@ With ``test_mode`` high every clock is taken from ``clk`` and only ``rst_n`` res
    * - SPI
      - the bit counter is cleared only by ``rst_n`` and counts every rising edge of ``clk`` while ``test_mode`` is high. The port therefore takes one access after ``test_mode`` rises or ``rst_n`` rises, whose first bit is sampled on the first rising edge of ``clk``, with ``spi_cs_n`` low from that edge to the end of the access. Later accesses are undefined until the next ``rst_n``
    * - soft reset of a transmit or host output port
-     - lasts 64 ``clk`` cycles. The port's stream in the core acts as in functional mode (reset table): the frame that it is sending is cut, a cut return or expedited frame is lost and its pages freed, and a cut sequence-controlled frame stays queued and its session goes back to V(A). No word reaches the port's crossing FIFO in those 64 cycles. The port itself and its FIFO are not reset, and the outputs do not go low, so the words already in the FIFO are sent
+     - lasts 64 ``clk`` cycles. Only the frame that the port's stream in the core is sending is cut. A cut return or expedited frame is lost and its pages freed, and a cut sequence-controlled frame stays queued and its session goes back to V(A). No word reaches the port's crossing FIFO in those 64 cycles. The port itself and its FIFO are not reset, and the outputs do not go low, so the words already in the FIFO are sent
    * - soft reset of a receive or host input port
      - undefined: the port is not reset, and what its stream takes from the frames at its pins is undefined until the next ``rst_n``
 

@@ -286,7 +286,7 @@ Every crossing between asynchronous clocks is one of the following, and no other
      - ``rst_n`` and soft resets to each domain
      - ``reset_sync``, asynchronous assertion and two-stage release
 
-The transmit FIFOs cross from ``clk_core`` to ``clk_half``. Both clocks come from ``clk``, and the paths between them are timed as ordinary synchronous paths. Because ``host_fwd_ready`` reaches ``host_clk`` through a synchronizer, the host can still push a few bytes after the reserve is reached. The host stream checks the reserve again before it takes a page, and those bytes are not lost.
+The transmit FIFOs cross from ``clk_core`` to ``clk_half``. Both clocks come from ``clk``, so every path between them is timed as synchronous, with clock latency, except the FIFOs' own pointers and words and the reset inputs of the transmit reset synchronizers, which are bounded by one core period without latency and have no hold or removal check. Because ``host_fwd_ready`` reaches ``host_clk`` through a synchronizer, the host can still push a few bytes after the reserve is reached. The host stream checks the reserve again before it takes a page, and those bytes are not lost.
 
 A read on the SPI port reaches the register file after the address byte (edge 16). The request toggle needs two core cycles to cross and the register file answers in the next cycle. The data are therefore stable about 40 ns after edge 16. The SPI side loads them at edge 24, 800 ns later at 10 MHz.
 

@@ -56,7 +56,7 @@ The scheduler decides one forward and one return grant per cycle from the ready 
 Retransmit tracker
 ------------------
 
-The tracker keeps V(S), V(A), the expected forward number, the acknowledgement and hold-off timers and the reuse count of every session, and drives the queue manager's acknowledge, go-back and flush requests. It counts a sequence-controlled send on each ``fwd_fire`` of a class-0 queue. PLCWs come from the two receive streams with ``plcw_valid`` / ``plcw_ready``, and a cut from the transmit streams with ``cut_valid``. The host stream's sequence check compares with ``expect_seq`` in every cycle until ``enq_ack``, and drops the frame if it fails in any of them. ``seq_accept`` in the cycle of ``enq_ack`` advances the expected number.
+The tracker keeps V(S), V(A), the expected forward number, the acknowledgement and hold-off timers and the reuse count of every session, and drives the queue manager's acknowledge, go-back and flush requests. It counts a sequence-controlled send on each ``fwd_fire`` of a class-0 queue. PLCWs come from the two receive streams with ``plcw_valid`` / ``plcw_ready``, and cuts from the transmit streams with ``cut_valid`` and ``cut_session``, at most one per stream and cycle. A transmit stream reports the sequence-controlled frame that a soft reset cuts during its walk. It also lists every frame from its last bank read until ``tx_port``'s ``port_end`` toggles, as the frame's last nibble is registered at the pins, and a soft reset that clears the port (``port_clear``, never in test mode) reports every sequence-controlled frame still on that list, one a cycle. The host stream's sequence check compares with ``expect_seq`` in every cycle until ``enq_ack``, and drops the frame if it fails in any of them. ``seq_accept`` in the cycle of ``enq_ack`` advances the expected number.
 
 Register file
 -------------

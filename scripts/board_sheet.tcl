@@ -195,6 +195,9 @@ foreach {interface title clock maximum minimum kind} $interfaces {
       set period [lindex [dict get $rows slow $interface [lindex $ports 0] max] 4]
       set allowed [expr {$period - $maximum}]
       append text "Budget: the outside delay after ``$clock`` is at most $maximum ns and at least $minimum ns, so the board leaves [number $allowed] ns of setup and [number $minimum] ns of hold at the pins.\n\n"
+      if {$clock in {rxa_clk rxb_clk}} {
+        append text "``$clock`` may stop once at least three rising edges have followed the last nibble of a frame.\n\n"
+      }
       dict for {name members} $names {
         foreach corner {slow fast} {
           set found [dict get [set ${corner}_rows] $name]

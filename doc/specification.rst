@@ -12,7 +12,7 @@ Six ports use the buffer. Three write into it and three read from it, each throu
 
 - **Forward.** ``host_in_port`` takes bytes on ``host_clk``, checks the CRC-32, parses the header and writes 32-bit words into its ingress crossing FIFO. The host ``ingress_stream`` looks up the session, checks the sequence number and the session's quota, allocates pages, writes the words into the banks and enqueues the frame on the session's forward queue of its class. The forward arbiter grants the frame to the egress stream of the session's channel, which walks the pages, reads the banks and fills its egress crossing FIFO. ``tx_port`` A or B regenerates the CRC and sends nibbles with a forwarded clock.
 - **Return.** Each ``rx_port`` takes nibbles on its forwarded receive clock, and its ingress stream enqueues the frame on a return queue. The return arbiter grants to the host egress stream, and ``host_out_port`` sends bytes to the host.
-- **Acknowledgements.** A return frame of PDU type 1 carries a PLCW. Its ingress stream hands the report to ``retransmit_tracker`` once the CRC has checked, and writes no pages for it. The tracker releases acknowledged frames and moves a session's send position back for a go-back.
+- **Acknowledgements.** A return frame of PDU type 1 carries a PLCW. Its ingress stream takes no page for it at any point and hands the report to ``retransmit_tracker`` once the CRC has checked, whatever the free count. The tracker releases acknowledged frames and moves a session's send position back for a go-back.
 
 Because the CRC is stripped at ingress and regenerated at egress, a frame occupies at most 1,024 bytes (16 pages) of buffer.
 
@@ -271,8 +271,8 @@ Every crossing between asynchronous clocks is one of the following, and no other
      - ``clk_core`` to ``host_clk``
      - ``crossing_fifo``
    * - ``txa_ready``, ``txb_ready``
-     - pins to ``clk_core``
-     - ``sync_cell``
+     - pins to ``clk_half``
+     - ``sync_cell`` in ``tx_port``, whose output the core reads directly as a synchronous path with latency
    * - host reserve status
      - ``clk_core`` to ``host_clk``
      - ``sync_cell`` on a level, joined with the FIFO level in ``host_in_port``
@@ -286,7 +286,7 @@ Every crossing between asynchronous clocks is one of the following, and no other
      - ``rst_n`` and soft resets to each domain
      - ``reset_sync``, asynchronous assertion and two-stage release
 
-The transmit FIFOs cross from ``clk_core`` to ``clk_half``. Both clocks come from ``clk``, and the paths between them are timed as ordinary synchronous paths. Because ``host_fwd_ready`` reaches ``host_clk`` through a synchronizer, the host can still push a few bytes after the reserve is reached. The host stream checks the reserve again before it takes a page, and those bytes are not lost.
+The transmit FIFOs cross from ``clk_core`` to ``clk_half``. Both clocks come from ``clk``, so every path between them is timed as synchronous, with clock latency, except the FIFOs' own pointers and words and the reset inputs of the transmit reset synchronizers, which are bounded by one core period without latency and have no hold or removal check. Because ``host_fwd_ready`` reaches ``host_clk`` through a synchronizer, the host can still push a few bytes after the reserve is reached. The host stream checks the reserve again before it takes a page, and those bytes are not lost.
 
 A read on the SPI port reaches the register file after the address byte (edge 16). The request toggle needs two core cycles to cross and the register file answers in the next cycle. The data are therefore stable about 40 ns after edge 16. The SPI side loads them at edge 24, 800 ns later at 10 MHz.
 
@@ -377,7 +377,7 @@ Clock tree synthesis must place all ten SRAM clock pins between 0.9 and 1.5 ns a
 Transmit clock
 --------------
 
-Transmit data leave on the rising edge of ``clk_half``. The forwarded clock ``txa_clk`` (and ``txb_clk``) is a second divide-by-2 clocked on the falling edge of ``clk_core``, so it rises 1.5 core periods after each data change. Each channel's forwarded clock divider sits with that channel's output flops, and clock and data leave through the same pad cell type into the same 10 pF (about 4.3 ns for ``sg13g2_IOPadOut16mA`` at the slow corner).
+Transmit data leave on the rising edge of ``clk_half``. The forwarded clock ``txa_clk`` (and ``txb_clk``) is a second divide-by-2 clocked on the falling edge of ``clk_core``, so it rises 1.5 core periods after each data change. Each channel's forwarded clock divider sits with that channel's output flops, and clock and data leave through the same pad cell type into the same 10 pF (about 4.2 ns for ``sg13g2_IOPadOut30mA`` at the slow corner).
 
 The radio needs data 7.5 ns before the forwarded edge (the output budget) and has no hold requirement beyond it.
 
@@ -396,14 +396,14 @@ The radio needs data 7.5 ns before the forwarded edge (the output budget) and ha
    * - uncertainty of ``txa_fwd``
      - -0.500
      - -0.050
-   * - OCV on the two pads (5% of 4.3 ns each)
-     - -0.430
-     - -0.430
+   * - OCV on the two pads (5% of 4.2 ns each)
+     - -0.420
+     - -0.420
    * - flop, wire and clock branch mismatch (estimate)
      - -1.000
      - -1.000
    * - **margin**
-     - **about 3.0**
+     - **about 3.1**
      - **about 2.7**
 
 A forwarded clock from the same edge as the data would leave 9.2 ns for setup and no hold margin at all, and an inverted ``clk_half`` would leave 0.83 ns for setup. The 1.5-period phase divides the period in favour of the 7.5 ns setup budget. Note that the falling edge of ``clk`` moves with its duty cycle: 45% to 55% at the ``clk`` pin shifts the forwarded edge by 0.42 ns either way, which the margins cover.
@@ -411,9 +411,9 @@ A forwarded clock from the same edge as the data would leave 9.2 ns for setup an
 SPI timing
 ----------
 
-The SPI slave samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes ``spi_miso`` on the rising edge just after the master has sampled the previous bit. The output path then has a whole period. The outside needs the bit at the pin 45 ns before the master's sampling edge (45% of 100 ns), and setup uncertainty is 3 ns. The path from the ``spi_sclk`` pad through its tree, the flop and the ``spi_miso`` pad into 5 pF may take 52 ns. It takes about 5.4 ns at the slow corner (0.9 ns input pad, 0.5 ns tree, 0.4 ns flop, 0.2 ns wire, 3.4 ns for an ``sg13g2_IOPadOut16mA`` into 5 pF), which leaves about 46 ns.
+The SPI slave samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes ``spi_miso`` on the rising edge just after the master has sampled the previous bit. The output path then has a whole period. The outside needs the bit at the pin 45 ns before the master's sampling edge (45% of 100 ns), and setup uncertainty is 3 ns. The path from the ``spi_sclk`` pad through its tree, the flop and the ``spi_miso`` pad into 5 pF may take 52 ns. It takes about 5.6 ns at the slow corner (0.9 ns input pad, 0.5 ns tree, 0.4 ns flop, 0.2 ns wire, 3.6 ns for an ``sg13g2_IOPadOut30mA`` into 5 pF), which leaves about 46 ns.
 
-A falling-edge launch would have left 50 - 45 - 3 = 2 ns for the same 5.4 ns. On the hold side, the master's hold of the previous bit on the launching edge is met by the path's own delay, about 1.8 ns at the fast corner.
+A falling-edge launch would have left 50 - 45 - 3 = 2 ns for the same 5.6 ns. On the hold side, the master's hold of the previous bit on the launching edge is met by the path's own delay, about 1.8 ns at the fast corner.
 
 The inputs ``spi_mosi`` and ``spi_cs_n`` are captured on the rising edge, with 45% of the period allowed to the outside and the rest to the pad and tree.
 

@@ -219,11 +219,8 @@ Readings of the interface note
 
 These points are open in the interface note. The bench takes the reading given here, or accepts both readings where it says so.
 
-- The note does not fix which frames FRAMES_RXA, FRAMES_RXB and FRAMES_HOST count. They may count only queued data frames, or every frame past length, CRC and lookup, PLCWs and frames dropped for sequence, quota or pages included. The bench accepts any value between the two. The RTL counts queued data frames and every PLCW on the receive ports, and only queued frames on the host port.
-- RC is read as "read, cleared by any write". A read must not clear a counter.
-- The value read from the write-only FLUSH and SEQ_SET is not checked.
+- The note fixes that FRAMES_RXA and FRAMES_RXB count PLCW frames, but not which other frames they and FRAMES_HOST count. The bench accepts any value from the queued data frames alone to every frame past length, CRC and lookup, PLCWs and frames dropped for sequence, quota or pages included. The RTL counts queued data frames and every PLCW on the receive ports, and only queued frames on the host port.
 - V(S) after a go-back may mean the send position or one past the highest number sent. The bench uses the second, generates stale PLCWs that both readings drop, and reads SEQ_STATUS only once the resend has caught up.
-- A reuse-limit flush replaces the go-back, so it does not count in GOBACKS. A go-back caused by a transmit reset may or may not count, and both are accepted.
 - The round-trip hold-off is applied to retransmit requests only. The bench spaces timer go-backs well beyond it.
 - A frame's pages for the quota and FREE_PAGES are (FL + 1) / 64 rounded up.
 - A PLCW frame of 6 bytes is a length error of its receive port.
@@ -239,6 +236,7 @@ Not covered
 - The test mode run resets transmit A and B only together, since test mode allows one SPI access per entry, and does not check that ``txa_clk`` and ``txb_clk`` toggle on every falling edge of ``clk``.
 - PLCWs for one session from both receive ports in one core cycle. The two crossings cannot be aligned to one cycle from the pins.
 - A receive clock that stops in mid-frame.
+- The value read from the write-only FLUSH and SEQ_SET.
 - Read conflicts in a bank and table arbitration, which are invisible at the pins except through the rate figure. Write conflicts are reached only by the buffer run's stage that leaves one bank free. The grant-to-first-word bound is checked by the monitor, but only in its own build, so the sign-off's bench, coverage and mutant checks do not include it.
 - A change of a session's channel or SCID while it has frames queued.
 - The exact cycle in which a receive port's soft reset ends, which has no pin. The sweep brackets it.
@@ -252,7 +250,7 @@ Four checks of the models run failed on the RTL and were narrowed to what the in
 - M1. A frame could still leave when ``txa_ready`` rose at the FLUSH write's 48th edge (``BENCH FAIL 136957.0 ns: M1 flush 0 cycles from txa_ready: number 0 left after the FLUSH write``). The note gives no latency from the 48th edge to the write taking effect, so the stage now lets the frame leave as long as no earlier ``txa_ready`` in the sweep held it back, and the frame must not count as sent. The run prints the last cycle at which a frame left.
 - FREE_PAGES read at once after the traffic stopped gave ``register 0x09 reads 000000ff, expected 00000100``, and the last page came back 11.8 us later. The note bounds no time for pages freed by an acknowledgement or a flush, so the count is now polled, and a return after more than 7 us is printed.
 - P2 also accepts the order n + 1, n + 2, n, n + 1, n + 2, because two frames can be granted before the go-back is taken.
-- M3 also accepts n, n + 1 (a resend of n granted before the PLCW was taken), because the PLCW takes about 12 core cycles from its last nibble and the note gives no bound. The run prints the last cycle at which this happened.
+- M3 also accepts n, n + 1 (a resend of n granted before the PLCW was taken), because the PLCW takes about 12 core cycles from its last nibble, well within the note's bound. The run prints the last cycle at which this happened.
 
 The other weaknesses we know of:
 

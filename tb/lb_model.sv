@@ -742,7 +742,7 @@ package lb_model_pkg;
       rec.t = t;
       rec.starts = tx_starts[cfg_chan[s]];
       rec.counted = 0;
-      count_maybe(CNT_GOBACKS);
+      count(CNT_GOBACKS);
       gb_pending[s].push_back(rec);
     endfunction
 

@@ -1040,6 +1040,9 @@ module leatherback_tb;
                             hex_bytes(frame, 16)));
     end
     wait_quiet(10.0, "standard CRC");
+
+    // the run's own count of receive A's CRC errors starts from zero
+    clear_counter(CNT_CRC + PORT_RXA);
   endtask
 
   task automatic run_errors();
@@ -1899,6 +1902,7 @@ module leatherback_tb;
       flush_session(0);
       wait_quiet(20.0, where);
     end
+    check_counter(CNT_GOBACKS, where);
   endtask
 
   task automatic run_softreset();

@@ -304,8 +304,13 @@ module retransmit_tracker
   always_comb begin
     for (int s = 0; s < N; s++) begin
       counted_set[s] = (accept_hit[s] & flag_goback) | (expired[s] & ~holdoff[s]);
-      cut_set[s] = (cut_valid[0] & (cut_session[0] == SESSION_W'(s)))
-                   | (cut_valid[1] & (cut_session[1] == SESSION_W'(s)));
+      // One transmit reset can cut several frames of a session. A cut needs no
+      // go-back of its own once the send position is back at V(A), or while a
+      // go-back or flush of the session is being issued.
+      cut_set[s] = ((cut_valid[0] & (cut_session[0] == SESSION_W'(s)))
+                    | (cut_valid[1] & (cut_session[1] == SESSION_W'(s))))
+                   & (send_position[s] != ack_seq[s])
+                   & ~((state == IDLE) & issue_select[s]) & ~issue_hit[s];
       issued[s] = set_hit[s] | ((state == IDLE) & issue_select[s]);
     end
   end

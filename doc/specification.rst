@@ -529,8 +529,10 @@ The clock edges are needed because the latch in ``sg13g2_slgcp_1`` has no reset.
      - 4
    * - a cut sequence-controlled frame reported to the tracker and its go-back in the queue manager
      - 4
+   * - a transmit stream's list of frames in its port and FIFO, reported one a cycle (at most six frames, one cycle lost to a cut from the walk, one to the last frame's entry)
+     - 8
 
-These overlap, and the longest is 6 cycles. We fix the soft reset at 64 cycles (533 ns), more than ten times that, which costs nothing because soft resets are rare. The port end is then released two edges of its own clock later (at most 40 ns for a running port clock). The pages of a frame that a soft reset drops go back through the free port, which serves four requesters in turn. They may finish after the reset ends, and ``FREE_PAGES`` should be checked once traffic has drained.
+These overlap, and the longest is 8 cycles. We fix the soft reset at 64 cycles (533 ns), eight times that, which costs nothing because soft resets are rare. The port end is then released two edges of its own clock later (at most 40 ns for a running port clock). The pages of a frame that a soft reset drops go back through the free port, which serves four requesters in turn. They may finish after the reset ends, and ``FREE_PAGES`` should be checked once traffic has drained.
 
 Die size
 --------

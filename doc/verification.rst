@@ -66,15 +66,15 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
    * - ``+test=gobackn``
      - Acknowledgement, repeated and stale PLCWs (behind V(A), ahead of V(S), from the other receive port), PLCW drop interrupt, one go-back for two requests in flight, a request held by the round-trip hold-off and one that acts after it, the reuse limit with its flush, IRQ_STATUS bit and ``irq``, resending from V(A), a lost last frame resent by the acknowledgement timer, the timer standing still while the window is closed, one loss against many requests, the 127-frame send window, SEQ_SET ignored while frames are queued, and numbers wrapping at 256. Last, the acknowledgement timer of each of sessions 1 to 3 must resend its lost frame, with the margin below counted from the frame's first send.
    * - ``+test=errors``
-     - On each ingress port: bad CRC, unknown session, oversize frames (FL 1024, and FL 2047 on the host), short frames (FL 0 and 4), a PLCW one byte short, a start inside a frame, FL too short (CRC read from the data) and too long (ended by the next start), bytes outside a frame, pauses inside a frame and a start on a low nibble. Each is counted in its register and nothing comes out. Then a sequence-controlled host frame lost to its CRC leaves a gap that drops the next frames until the host resends from the number in SEQ_STATUS. Then two valid sessions share one SCID, and the lower one takes its frames until its valid bit is cleared. Last, in four rounds all three ingress ports drop a 1,024-byte frame with a bad CRC together, the host frame ending 0 to 120 ns before the receive frames, and the frames that follow at once on both receive channels must reach the host output intact.
+     - On each ingress port: bad CRC, unknown session, oversize frames (FL 1024, and FL 2047 on the host), short frames (FL 0 and 4), a PLCW one byte short, a start inside a frame, FL too short (CRC read from the data) and too long (ended by the next start), bytes outside a frame, pauses inside a frame and a start on a low nibble. Each is counted in its register and nothing comes out. Then a sequence-controlled host frame lost to its CRC leaves a gap that drops the next frames until the host resends from the number in SEQ_STATUS. Then two valid sessions share one SCID, and the lower one takes its frames until its valid bit is cleared. Last, in four rounds all three ingress ports drop a 1,024-byte frame with a bad CRC together, the host frame ending 0 to 120 ns before the receive frames, and the frames that follow at once on both receive channels must reach the host output intact. The model's CRC-32 must give 0x51693C0C over the ASCII string "123456789". A 6-byte frame with the standard's CRC (``20 01 00 05 00 A5 C6 C5 6F 74``) on receive A and on receive B must reach the host output exactly as sent, the same frame with the CRC of an all-ones preset must be dropped for its CRC, and the frame sent by the host must leave ``txa_*`` and then ``txb_*`` exactly as sent.
    * - ``+test=buffer``
-     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``). Then every bank but one is filled, and receive A and the host write into that bank at once, so their writes meet in its arbiter and every frame must still arrive intact. Last, on each transmit channel in turn, short expedited frames end while the free walk returns a flush of the other channel's 1,024-byte frames, which leaves the port with three frames in flight. The 1,024-byte frame behind them is acknowledged while it is read, or is expedited, and FREE_PAGES must return to 256 after each case.
+     - A session filled to FWD_QUOTA and one frame over it, which does not use its number. The host share filled with unacknowledged frames so that ``host_fwd_ready`` falls, with both receive channels at full rate with frames of up to 1,024 bytes and no receive frame lost. The slow acknowledgement then frees the share. A FLUSH of one session lets another session's stalled traffic through, and after each FLUSH write the forward counts in QUEUE_STATUS must read 0 within 6 core cycles per queued frame. With HOST_RESERVE at 0 the host takes every page and a receive frame is dropped for lack of pages (NO_BUFFER, IRQ_STATUS bit 16, ``irq``). Then every bank but one is filled, and receive A and the host write into that bank at once, so their writes meet in its arbiter and every frame must still arrive intact. Last, on each transmit channel in turn, short expedited frames end while the free walk returns a flush of the other channel's 1,024-byte frames, which leaves the port with three frames in flight. The 1,024-byte frame behind them is acknowledged while it is read, or is expedited, and FREE_PAGES must return to 256 after each case. Then, with HOST_RESERVE at 0 and six frames of one session sent and unacknowledged, return frames of another session fill the buffer until FREE_PAGES reads 0, and a PLCW for the six frames (R = V(S)) on receive A must still be accepted: PLCW_ACCEPTED 1, V(A) = R, NO_BUFFER 0, IRQ_STATUS bit 16 clear, and the six frames' pages back on the free list.
    * - ``+test=windows``
      - A window closing on waiting return frames, which are still delivered behind the sessions whose window is open. Forward frames held before their window opens and after it closes, and a cleared valid bit holding them. Sessions 0 and 2 on channel A and session 1 on B served in turn with both classes, while channel B's grants interleave and ``txa_ready`` toggles.
    * - ``+test=spi``
      - The reset value of every register, read-write masks, writes to read-only and unused addresses, TIME counting microseconds, a cut access and one with extra edges, W1C and ``irq``, ``spi_miso`` at 0 outside read data. IRQ_ENABLE, FWD_QUOTA and REUSE_LIMIT are read again one core cycle after their first read, so that both phases of the core clock are sampled. A start in every cycle of three ports saturates the three length counters at 0xFFFF, two reads show they do not clear on read, and any write clears them.
    * - ``+test=softreset``
-     - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once.
+     - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once. Last, transmit A is reset with the CONTROL write's 48th edge 1.0, 0.6, 0.3 and 0.1 us before the last nibble of a 1,024-byte sequence-controlled frame F, alone and with a 6-byte frame of its session granted behind it, with the acknowledgement timer off and REUSE_LIMIT at 0. F and the frame behind it must leave whole exactly once more from V(A), GOBACKS must rise by exactly one, and no flush may follow.
    * - ``+test=chipreset``
      - ``rst_n`` for 100 ns after random traffic on every port and during running soft resets, with an SPI read and frame starts in the first cycle after it ends. The reset is then swept in steps of one and two core cycles over a host frame and a receive frame crossing into the core and out. After each reset the registers read their reset values and every page is free, and at the end the chip carries traffic again.
    * - ``+test=models``
@@ -102,7 +102,7 @@ The bench accepts every outcome that the interface note allows, and no other. Wh
 
 - A frame granted before an acknowledgement, a go-back or a flush may still leave. We allow it when it starts within 1.5 us of the event, or when it is the first frame to start on its channel since, because a grant overlaps the end of the frame before it.
 - From the 48th edge of a CONTROL write until 62 core cycles later a receive port is taken to be in reset, so a frame starting there must be ignored. For 400 ns after that a frame may be received whole or ignored whole. For the host input the same holds until six cycles after ``host_fwd_ready`` rises, and ready must rise between 62 core cycles and 64 core cycles plus 1 us after the write.
-- A frame on a transmit or host output pin when its port is reset is cut. The bench resets these ports in the middle of 1,000-byte frames, so that no later frame can have been granted.
+- A frame on a transmit or host output pin when its port is reset is cut. The bench resets these ports in the middle of 1,000-byte frames, so that no later frame can have been granted, except in the softreset run's last stage, which resets transmit A up to 0.1 us before the end of F and expects every cut frame to be sent again.
 - FREE_PAGES is checked only when the ports are quiet. Pages held by a frame that is still arriving may be counted either way. Where every page must be free, FREE_PAGES is read again until it reads 256, for up to 30 us.
 - The acknowledgement timer counts whole microseconds, so a resend from a 10 us timeout is accepted between 8.5 and 13 us after the acknowledgement that restarted it.
 

@@ -74,7 +74,7 @@ Each run is one entry of the bench's plusargs. A run passes when its last line i
    * - ``+test=spi``
      - The reset value of every register, read-write masks, writes to read-only and unused addresses, TIME counting microseconds, a cut access and one with extra edges, W1C and ``irq``, ``spi_miso`` at 0 outside read data. IRQ_ENABLE, FWD_QUOTA and REUSE_LIMIT are read again one core cycle after their first read, so that both phases of the core clock are sampled. A start in every cycle of three ports saturates the three length counters at 0xFFFF, two reads show they do not clear on read, and any write clears them.
    * - ``+test=softreset``
-     - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once. Last, transmit A is reset with the CONTROL write's 48th edge 1.0, 0.6, 0.3 and 0.1 us before the last nibble of a 1,024-byte sequence-controlled frame F, alone and with a 6-byte frame of its session granted behind it, with the acknowledgement timer off and REUSE_LIMIT at 0. F and the frame behind it must leave whole exactly once more from V(A), GOBACKS must rise by exactly one, and no flush may follow.
+     - Each port's soft reset alone in mid-traffic, with the other ports carrying on. Receive ports lose the frame in flight, uncounted, and keep queued frames, and a short frame is started one cycle later in each of 16 resets across the end of the reset. The host input keeps ``host_fwd_ready`` low for the reset and takes the next frame in its first cycle. The transmit ports lose an expedited frame on the wire and resend a cut sequence-controlled frame from V(A) with REUSE_LIMIT at 0, so the go-back must not use the limit. The host output loses the frame on the wire. Then all six resets at once. Last, transmit A is reset with the CONTROL write's 48th edge 1.0, 0.6, 0.3 and 0.1 us before the last nibble of a 1,024-byte sequence-controlled frame F, alone and with a 6-byte frame of its session granted behind it, with the acknowledgement timer off and REUSE_LIMIT at 0. F and the frame behind it must leave whole exactly once more from V(A), GOBACKS must rise by exactly one, and no flush may follow. After that, three sequence-controlled frames of session 0 leave channel A whole and stay unacknowledged, and transmit A is reset once the port is idle, 5 us after their last nibble: the reset cuts nothing, so no frame may leave for 30 us, GOBACKS, SEQ_STATUS and IRQ_STATUS must not change, and a PLCW with R = V(S) must then free every page (the same follows for session 1 on channel B with transmit B's reset).
    * - ``+test=chipreset``
      - ``rst_n`` for 100 ns after random traffic on every port and during running soft resets, with an SPI read and frame starts in the first cycle after it ends. The reset is then swept in steps of one and two core cycles over a host frame and a receive frame crossing into the core and out. After each reset the registers read their reset values and every page is free, and at the end the chip carries traffic again.
    * - ``+test=models``

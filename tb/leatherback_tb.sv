@@ -1905,6 +1905,56 @@ module leatherback_tb;
     check_counter(CNT_GOBACKS, where);
   endtask
 
+  // Three sequence-controlled frames of session ch leave channel ch whole and stay
+  // unacknowledged, then the idle port is reset. The reset cuts nothing, so the session
+  // must not go back to V(A), although its frames are still held.
+  task automatic idle_transmit_reset(int ch);
+    string where = $sformatf("%s reset with the port idle", port_name(ch));
+    int s = ch;                         // session 0 sends on A, session 1 on B
+    bit [7:0] n = model.ne[s];
+    int starts;
+    bit [31:0] status;
+    bit [31:0] gobacks;
+    bit [31:0] interrupts;
+
+    if (model.cfg_chan[s] != 1'(ch) || model.reuse_limit != 0 || model.timers[s][15:0] != 0)
+      model.err($sformatf("bench: %s: session %0d is not set up for the stage", where, s));
+    for (int i = 0; i < 3; i++)
+      send_host(data_frame(SCID[s], 0, n + 8'(i), 60));
+    wait_inputs(10.0);
+    wait_sent(s, n + 8'd3, 20.0);
+    #(5000.0);
+
+    // three frames outstanding
+    read_reg(sess_reg(s, SESS_SEQ_STATUS), status);
+    if (status !== model.seq_status(s) || status[15:8] != n || status[7:0] != n + 8'd3)
+      model.err($sformatf("%s: SEQ_STATUS reads %08x before the reset, expected V(A) %0d and V(S) %0d",
+                          where, status, n, n + 8'd3));
+    read_reg(REG_COUNTERS + 8'(CNT_GOBACKS), gobacks);
+    model.check_counter(CNT_GOBACKS, gobacks, where);
+    read_reg(REG_IRQ_STATUS, interrupts);
+    if (interrupts !== model.irq_status)
+      model.err($sformatf("%s: IRQ_STATUS reads %08x before the reset, expected %08x", where,
+                          interrupts, model.irq_status));
+
+    // reset, then 30 us of silence
+    starts = model.tx_starts[ch];
+    soft_reset(3 + ch);
+    #(last_write_t + 30_000.0 - $realtime);
+    if (model.tx_starts[ch] != starts || env.out_busy[ch])
+      model.err($sformatf("%s: %0d frames left %s in the 30 us after the reset, expected none",
+                          where, model.tx_starts[ch] - starts, port_name(ch)));
+    expect_reg(sess_reg(s, SESS_SEQ_STATUS), status, {where, ", SEQ_STATUS"});
+    expect_reg(REG_COUNTERS + 8'(CNT_GOBACKS), gobacks, {where, ", GOBACKS"});
+    expect_reg(REG_IRQ_STATUS, interrupts, {where, ", IRQ_STATUS"});
+
+    // acknowledged, every page back
+    plcw(ch, s, n + 8'd3, 0);
+    wait_quiet(20.0, where);
+    wait_all_free(20.0, where);
+    check_session(s, where);
+  endtask
+
   task automatic run_softreset();
     realtime t_write;
     realtime t_rise;
@@ -2039,6 +2089,10 @@ module leatherback_tb;
     send_host(data_frame(SCID[1], 1, 0, 40));
     wait_quiet(30.0, "soft resets");
     check_all("soft resets");
+
+    // transmit resets that cut nothing
+    for (int ch = 0; ch < 2; ch++)
+      idle_transmit_reset(ch);
   endtask
 
   // RUN: CHIP RESET

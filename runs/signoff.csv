@@ -19,16 +19,16 @@ leatherback_chip,wire_length_um,17619.6
 leatherback_core,bench_rate_pct,100
 leatherback_core,bench_steady_end_ns,305277
 leatherback_core,bench_steady_start_ns,105258
-leatherback_core,cell_area_um2,1.11993e+06
+leatherback_core,cell_area_um2,1.14759e+06
 leatherback_core,core_area_um2,3.82196e+06
 leatherback_core,die_area_um2,3.91111e+06
-leatherback_core,excepted_endpoints,10062
+leatherback_core,excepted_endpoints,10300
 leatherback_core,exceptions,20
-leatherback_core,hold_slack_ns,0.073558
+leatherback_core,hold_slack_ns,0.068653
 leatherback_core,max_delays_ns,83.333
 leatherback_core,period_ns,8.333
-leatherback_core,power_mw,66.3451
-leatherback_core,setup_slack_ns,0.389225
-leatherback_core,synth_cells,52279
-leatherback_core,timed_endpoints,50888
-leatherback_core,wire_length_um,4.58608e+06
+leatherback_core,power_mw,68.2598
+leatherback_core,setup_slack_ns,0.318297
+leatherback_core,synth_cells,52978
+leatherback_core,timed_endpoints,51651
+leatherback_core,wire_length_um,4.71645e+06

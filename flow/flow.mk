@@ -78,13 +78,19 @@ eco_pass = ECO_EXTRACT_ODB=$(1) ECO_SPEF_STEM=5_4_eco \
 ECO_MISS = awk '$$1 == "worst" && $$2 == "hold" && $$4 < 0 { miss = 1 } \
 	  $$2 == "violations" && $$3 > 0 { miss = 1 } END { exit !miss }' \
 	  $(CORE_RESULTS)/5_route_eco.txt
+# Last, the clk_half divider's output gets a buffer beside the flop, which the
+# timer's data limit does not ask for (flow/eco_divider.tcl), and both nets
+# are routed as in the passes.
+divider_pass = $(CORE_ECO) RUN_SCRIPT=flow/eco_divider.tcl RUN_LOG_NAME_STEM=5_7_divider && \
+	  $(CORE_ECO) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_divider_route
 .PHONY: core-eco
 
 core-eco: core-route
 	$(STAMPS) restore core
 	if ! $(STAMPS) check core eco; then \
 	  $(call eco_pass,5_3_fillcell.odb,) && \
-	  if $(ECO_MISS); then $(call eco_pass,5_route.odb,_second); fi; fi
+	  if $(ECO_MISS); then $(call eco_pass,5_route.odb,_second); fi && \
+	  $(divider_pass); fi
 	$(STAMPS) save core eco
 
 core-final: core-eco

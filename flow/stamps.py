@@ -35,7 +35,7 @@ LEVELS = {
             ("route", ["5_", "route.guide"], ["flow/grt_margins.tcl", "flow/grt_chains.tcl"], ["ROUTING"]),
             ("eco", ["5_4_eco", "5_5_eco", "5_route"],
              ["flow/eco_extract.tcl", "flow/eco_shift.tcl", "flow/clock_paths.tcl", "flow/divider_tree.tcl", "flow/eco.tcl",
-              "flow/eco_route.tcl"], []),
+              "flow/eco_route.tcl", "flow/eco_divider.tcl"], []),
             ("final", ["6_"], [], ["FINAL"]),
         ],
     },

@@ -185,7 +185,7 @@ Registers are 32 bits wide. Unlisted bits read 0, and writes to read-only regist
      - ``HOST_RESERVE``
      - RW
      - 48
-     - [8:0] pages that only the receive streams may take, at most 240, so that the host can always take a 16-page frame
+     - [8:0] pages that only the receive streams may take, at most 239, so that the host can always take a 16-page frame
    * - 0x05
      - ``FWD_QUOTA``
      - RW

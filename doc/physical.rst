@@ -490,7 +490,7 @@ Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed b
 
 The placer's timing mode is off, because global placement aborts with it in the timer's required-time search (run fpA of record 016, and trial 027p under Placement), so timing is repaired after placement instead.
 
-The ECO stage (``make core-eco``) runs on the routed and filled database in five sessions of its own, and ``make core-final`` finishes the database that it writes.
+The ECO stage (``make core-eco``) runs on the routed and filled database in sessions of its own, and ``make core-final`` finishes the database that it writes.
 
 - ``flow/eco_extract.tcl`` extracts ``5_3_fillcell.odb`` with the kit's extraction rules and writes a SPEF for each corner, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off times them. On run 018 its SPEF matched sign-off's apart from the header. Extraction rewrites every wire in memory, so this session never writes a database.
 - ``flow/eco_shift.tcl`` first leads every clock load still over the 0.20 ns clock-path limit on those parasitics as the tree step does (``flow/clock_paths.tcl``), with no unbuffered stretch over 300 um. The net into the ``clk_half`` gate and its clone counts as a clock net here, though the timer treats it as data. It then repairs hold on the shift constraints alone with those parasitics, since a moved clock changes hold in test mode too. It adds buffers and delay cells only, locks every old cell while they are legalized, and takes the wires off the nets that they split or that the clock step changed. In trial 025b the step ran in ``flow/eco.tcl``, after the shift repair, and the shortened net from the ``clk_half`` divider to the next scan flop missed hold in shift mode by 0.029 ns (record 025).
@@ -498,6 +498,7 @@ The ECO stage (``make core-eco``) runs on the routed and filled database in five
 - ``flow/eco.tcl`` reads that database, the SPEFs and the project's SDC, takes out rebuffer chains, repairs slew and capacitance (once with the case on ``test_mode`` lifted), sizes up to ``sg13g2_buf_16`` every buffer that drives a data pin still over its limit on the extracted parasitics (the repair's own estimate misses a routed net that goes round a macro, run 021), then repairs setup and hold. Setup is repaired to 0.2 ns, the flow's margin, because the core's metal fill is drawn after this database and cost 0.10 to 0.14 ns of setup on the worst paths of runs 026 and 027 (Metal fill in timing). Buffering is allowed here. The link table's address path of run 027 runs through ``sg13g2_nand3_1`` and ``sg13g2_nand3b_1`` into long nets, and the kit has no larger size of either, so sizing and pin swaps took it only from +0.078 to +0.081 ns on the ECO's extraction, where one buffer took it to +0.235 ns (trial 028b). Only new and resized cells move in legalization. Every net of an added, resized, rewired or removed cell loses its wires, and a global route lays those nets round the kept wires. Incremental global routing stopped on this database (``GRT-0228``, an edge usage wrapped below zero), so a plain ``global_route`` routes the nets without wires.
 - ``flow/eco_route.tcl`` checks that every net has wires or guides, runs the detailed router, then antenna diodes and the router again until the antenna check is clean (four rounds at most), places the fill cells and writes ``5_route.odb``.
 - ``flow/eco_extract.tcl`` again, on ``5_route.odb``, for the worst slacks and the counts of slew, capacitance and fanout violations in ``5_route_eco.txt``. A second pass of all five sessions runs on ``5_route.odb`` when that file shows a hold miss or any such violation, since the nets that the clock step changed keep their old parasitics until they are routed (run 025), and an antenna diode can take a net over its fanout limit (trial 026a).
+- Last, ``flow/eco_divider.tcl`` puts a ``sg13g2_buf_8`` beside the ``clk_half`` divider flop to drive the flop's loads, and ``flow/eco_route.tcl`` routes the two nets again. The timer takes the divider's output as data up to the gates, so no repair holds it to the 0.20 ns clock-path limit. In run 029 the flop (``sg13g2_sdfrbpq_2``) drove 330 um of wire to a repair buffer and a tree buffer, and ``make clock-slew`` read 0.290 ns at the repair buffer's input at the slow corner (record 029).
 
 On run 018's routed core, on 4 threads in 41 minutes, it took func hold from -0.30 ns to +0.014 ns, shift hold from -1.53 ns to +0.014 ns, setup from 628 to 17 failing endpoints and the pins over 0.75 ns from 1,145 to 160, with no routing or antenna violation left (own extraction, timed a corner a session). A ``-max_wire_length`` of 600 um on ``repair_design`` there put in 1,353 buffers and still had an antenna violation after three rounds of diodes, so the stage leaves it out.
 

@@ -327,3 +327,23 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.120
      - :doc:`028_one_command`
+   * - RTL mend of the CRC preset, PLCW pages and transmit cuts; one ``make -k signoff`` from synthesis (run 029)
+     - 4
+     - both levels to GDS, both sign-offs and own checks; core ``record`` and ``make clock-slew`` failed (0.290 ns on the divider's net), core SIGNOFF PASS with ``--record``
+     - +0.318 (sign-off, func)
+     - 0.0
+     - +0.069 func fast, +0.185 func slow; +0.069 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.148
+     - :doc:`029_rtl_mend`
+   * - run 029's routed core with a buffer on the ``clk_half`` divider's output, ``make -k signoff`` from the final stage (run 030)
+     - 4
+     - both levels to GDS, SIGNOFF PASS at both levels, every own check passed
+     - +0.317 (sign-off, func)
+     - 0.0
+     - +0.068 func fast, +0.185 func slow; +0.068 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.148
+     - :doc:`029_rtl_mend`

@@ -628,4 +628,42 @@ The miss is 0.020 ns of ``func`` setup at the slow corner, on the path from ``u_
 
 The fill costs 0.120 ns of ``func`` setup at the slow corner, on the path from ``u_ingress_host.seq_match_q`` to the descriptor table's ``mem_wdata[17]``, the path that bound in run 026 too. The ECO's margin did not decide this: its repair found no endpoint under 0.2 ns, and the reroute of its second pass took the worst setup on its own extraction from +0.35 to +0.19 ns, after the repair (record 028). Which path the reroute slowed was not traced.
 
+On run 030's layout (record 029) every slack stays positive, with 7 ps of ``func`` setup left at the slow corner:
+
+.. list-table:: Worst slack with and without metal fill, run 030 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup with fill
+     - hold
+     - hold with fill
+   * - ``func``
+     - slow_1p08V_125C
+     - +0.135
+     - +0.007
+     - +0.130
+     - +0.126
+   * - ``func``
+     - fast_1p32V_m40C
+     - +3.264
+     - +3.273
+     - +0.035
+     - +0.032
+   * - ``shift``
+     - slow_1p08V_125C
+     - +1.661
+     - +1.436
+     - +0.130
+     - +0.126
+   * - ``shift``
+     - fast_1p32V_m40C
+     - +6.337
+     - +6.264
+     - +0.035
+     - +0.032
+
+The worst ``func`` path is the link table's address path from ``u_egress_host.link_rd_req`` to ``mem_addr[0]``, with and without fill, and the fill costs it 0.128 ns. The ECO's first pass on run 029 repaired setup to 0.2 ns on its own extraction and left +0.14 ns on the routed extraction after its reroute, so the reroute spent most of the margin that was kept for the fill.
+
 On one thread a session, an extraction took 17 s without fill and 31 to 40 s with it, and the whole target took about 3 minutes with ``make -j3``. A GDS without fill stops it at the first step (``FILL FAIL: no metal fill (datatype 22) in ...6_final.gds``). The typical corner and crosstalk were not run.

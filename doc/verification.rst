@@ -256,13 +256,13 @@ The other weaknesses we know of:
 
 - The one-bank stage relies on the page allocator's order, and the third-read stage on the depth of the egress read table. If the RTL changes these, both stages still check every frame and page, but may no longer reach the conflict they were built for.
 - Two mutants of the first draw survive because the note binds no latency for them (see below). A bound on the host input's release after a reset, or on the first host output byte after a grant, would let the bench catch them.
-- The current draw's four survivors cannot be caught at the pins (see *Results*). The one at ``egress_stream.sv:269`` shows only with ``test_mode`` high, where a soft reset leaves the crossing FIFO running, and the test mode run now catches it.
+- The current draws' survivors cannot be caught at the pins (see *Results* and the table of the first draw): ``queue_free_walk.sv:58`` and ``sram_table.sv:22`` in the core's, ``spi_port.sv:71``, ``reset_sync.sv:20``, and in control ``egress_stream.sv:120`` and ``rx_port.sv:153`` in the chip's. The one at ``egress_stream.sv:269`` shows only with ``test_mode`` high, where a soft reset leaves the crossing FIFO running, and the test mode run now catches it.
 - In the eleven functional runs no reset of transmit A or B meets a bank read in flight, so the stream's own drop of a word that returns during a reset is reached only on the host output and in the test mode run.
 
 Coverage and mutants
 --------------------
 
-Both figures come from ``signoff run signoff/leatherback_chip.toml --only coverage`` and ``--only mutants`` on the eleven runs of this bench. The first two columns are from the first draw. The last is from ``signoff run signoff/leatherback_chip.toml --only lock,design,bench,coverage --out /var/cache/leatherback/hM/ci-1`` and from the core's draw in ``signoff run signoff/leatherback_core.toml --only mutants -j 3 --out /var/cache/leatherback/hM/mutants-1``, which every run since record 020 holds (see *Results*). The branch not reached in clock_reset.sv is the ``test_mode`` arm of the FIFO reset.
+Both figures come from ``signoff run signoff/leatherback_chip.toml --only coverage`` and ``--only mutants`` on the eleven runs of this bench. The first two columns are from the first draw. The last is from the core's sign-off of run 030 (record 029), whose coverage equals the chip's and whose mutants are the core's own draw. The chip's draw there also catches 28 of 30, and 18 of 20 in control. The branch not reached in clock_reset.sv is the ``test_mode`` arm of the FIFO reset.
 
 .. list-table::
    :header-rows: 1
@@ -275,17 +275,17 @@ Both figures come from ``signoff run signoff/leatherback_chip.toml --only covera
    * - lines
      - 99.73 % (1,825 of 1,830)
      - 99.73 %
-     - 99.73 % (1,837 of 1,842)
+     - 99.73 % (1,871 of 1,876)
      - 90 %
    * - branches
      - 99.23 % (648 of 653)
      - 99.39 % (649 of 653)
-     - 99.39 % (653 of 657)
+     - 99.41 % (671 of 675)
      - 90 %
    * - mutants caught, all modules
      - 26 of 30
      - 27 of 30 (90 %), 28 of 30 (93.3 %) with the registered bank grants
-     - 26 of 30 (86.7 %), with the test mode run
+     - 28 of 30 (93.3 %)
      - 85 %
    * - mutants caught, control logic
      - 16 of 20
@@ -323,7 +323,7 @@ Every survivor of the first draw was read against the interface note. Three brea
    * - ``reset_sync.sv:20``
      - the host input's reset synchronizer reduced to one flop
      - not caught: ``host_fwd_ready`` rises one ``host_clk`` cycle earlier after a reset, and the note gives no latency for the synchronizer
-   * - ``egress_stream.sv:116``
+   * - ``egress_stream.sv:120``
      - the host output never reads a frame's first word in its grant cycle
      - not caught: the first word is read one core cycle later, as it is whenever the read slot is busy, and the crossing FIFO hides the delay
 
@@ -476,7 +476,7 @@ These add 0.2 ms of simulated time to the errors run, 0.5 ms to the buffer run a
    * - ``leatherback_core.sv:534``
      - a bit of transmit A's done descriptor stuck at 0 in the direction test of the tracker's cut
      - not caught, equivalent: transmit A is granted only from forward queues and its done descriptor is the one read for its own grant, so the bit is already 0 whenever ``done_valid`` is high
-   * - ``egress_stream.sv:124``
+   * - ``egress_stream.sv:131``
      - the host output's ``frame_cut_q`` never reset
      - not caught, equivalent: every use of the flag is gated by ``frame_active_q``, which is reset and rises only at a grant, and the grant also loads the flag. A value left by a chip reset during a cut frame, or a random start, is never read
    * - ``queue_table_port.sv:44``

@@ -95,7 +95,7 @@ The chip's budgets are those of the specification at the pins, and each counts f
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from run 026. ``make views-table`` writes it from the two runs' own tables. Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, 0.6 to 2.2 ns later (the clock latency of each interface in flat timing of run 026). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.12 ns.
+The table compares, for each interface in ``func``, the worst slack of the chip's sign-off, which times the core by its Liberty views, with flat timing of both netlists and both levels' SPEFs, both from the run that the table names. ``make views-table`` writes it from the two runs' own tables. Both columns read the chip's constraints as sign-off reads them. Each budget counts from the mean clock arrival at the registers. At the chip on views no register of the core is visible, so that mean is the clock at the core's pin, while in flat timing it is the core's registers, later by the clock latency inside the core (0.94 ns for ``spi_sclk`` to 1.63 ns for ``host_clk`` at the slow corner in the core's sign-off of run 030). The host, receive and SPI rows therefore differ mainly by that shift, with the views' setup slack larger and their hold slack smaller. The transmit rows count from the forwarded clock at the pin in both, and show the views' own error, at most 0.07 ns in run 030.
 
 .. include:: views_flat.rst
 

@@ -347,3 +347,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.148
      - :doc:`029_rtl_mend`
+   * - one ``make -k signoff`` from an empty build folder with the divider step in the ECO stage (run 031)
+     - 4
+     - both levels to GDS, SIGNOFF PASS at both levels, every own check passed, in one command
+     - +0.317 (sign-off, func)
+     - 0.0
+     - +0.068 func fast, +0.185 func slow; +0.068 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.148
+     - :doc:`029_rtl_mend`

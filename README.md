@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip around core run 030](runs/030_chip.png)
 
-The design is signed off on run 030 (record 029). Run 029 laid out the RTL of the three mends (CRC-32 preset, PLCW frames without pages, resend of frames cut by a transmit reset) with one `make -k signoff` in a clean clone with an empty build folder at commit `f42db95`. It failed only the core's `record` check, the chip's `levels` check that follows from it, and `make clock-slew`, which read 0.290 ns on the `clk_half` divider's output net. Run 030 added the ECO stage's divider step (commit `ec2368d`) to run 029's routed core, and `make -k signoff` at that commit ended in SIGNOFF PASS at both levels, the core with 30 checks passed and the chip with 31, with every own check passing. Timing passes at every corner in both modes (core setup +0.317 ns, worst hold +0.068 ns), and every slack stays positive with the core's metal fill counted (+0.007 ns of setup). The divider step ran by hand on run 029's database, so no single command has yet run from an empty build folder to SIGNOFF PASS, as the open items say. Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) stands on run 028, with the RTL before the mends; no `signoff run --release` has been made on run 030.
+The design is signed off on run 031 (record 029), one `make -k signoff` in a clean clone with an empty build folder at commit `8de5e2d`. It built both levels from synthesis to GDS, ran both sign-offs and every own check in 151 minutes, and ended in SIGNOFF PASS at both levels, the core with 30 checks passed and the chip with 31, with every own check passing. Timing passes at every corner in both modes (core setup +0.317 ns, worst hold +0.068 ns), and every slack stays positive with the core's metal fill counted (+0.007 ns of setup). The layout is that of the RTL after three mends (CRC-32 preset, PLCW frames without pages, resend of frames cut by a transmit reset). Run 029 first laid it out and failed only `record`, the chip's `levels`, which follows from it, and `make clock-slew` on the `clk_half` divider's output net. Run 030 added the ECO stage's divider step on that layout, and run 031 repeated the whole layout with the same files and figures as run 030. Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) stands on run 028, with the RTL before the mends.
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL is frozen as of this pass. From now on an RTL change needs a reason from
 
 ## Targets
 
-Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout, from the passing `make -k signoff` of run 030 at commit `ec2368d`. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics.
+Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-off figures are sign-off's own, on parasitics extracted from the routed layout, from the passing `make -k signoff` of run 031 at commit `8de5e2d`, whose figures equal run 030's. Flat timing and the board sheet are the project's scripts on both final netlists with both levels' extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Figures name the run that made them; runs are in [runs/](runs/index.rst). Sign-o
 
 ## Open items
 
-- No single command has run from an empty build folder to SIGNOFF PASS. Run 029's command at `f42db95` built everything from synthesis and failed the core's `record` (cell area, excepted endpoints, power and wire length moved with the RTL), the chip's `levels`, which follows from it, and `make clock-slew` on the divider's net. The core's `--record` run (commit `93c98ac`) and the divider step (commit `ec2368d`, run by hand on run 029's routed core, with the ECO stage's stamp saved after it) came between that command and the passing one of run 030 (record 029). A change that moves the excepted endpoints fails `record` until `--record` has run, so a layout change always takes two commands.
+- A change that moves the excepted endpoints fails `record` until `--record` has run, so a layout change that moves them takes two commands, as run 029 did (record 029).
 - The divider leads the mean flop arrival by up to 1.5 ns at the tree step (1.477 ns in run 029), where 1.0 ns was aimed at before. The reason is in the physical notes (Clocks): the radio ready path into the scheduler, timed with latency, needs it.
 - The worst clock-network pin is a tree buffer's input at 0.195 ns at the slow corner (run 030), 5 ps under the 0.20 ns limit.
 - The kit's `RM_IHPSG13_1P_256x32_c2_bm_bist` has 1,024 Metal1 pin boxes 1 nm off the 5 nm grid (cell `RM_IHPSG13_1P_BLDRV`, 128 a macro), which the back-end deck marks as `metal1_pin_Offgrid` when it reads the core flat. The core's sign-off keeps the kit's SRAMs in a black box and the chip's keeps the core in one once the core has passed, so no sign-off judges those boxes.

@@ -17,3 +17,4 @@ Leatherback-RFS
    release
    release_1_1
    release_1_2
+   release_1_3

@@ -128,6 +128,8 @@ Run 031 is one ``make -k signoff`` in a clean clone with an empty build folder a
 
 Synthesis, placement, the tree step and detailed routing wrote the same files as run 029 (equal checksums of the netlist, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb`` and ``5_3_fillcell.odb``), and every figure of both sign-offs, flat timing, ``make fill-timing`` and ``make clock-slew`` equals run 030's. The board sheet and views table of run 031 differ from run 030's only in the commit that they name. So the signed-off layout now comes from one command from an empty build folder.
 
+``signoff run --release`` then ended in SIGNOFF PASS at both levels on run 031's layout (core 30 checks passed, with the same two mutant survivors, chip 31), and ``make views-collect`` filled ``build/views`` from it. This is release 1.3.
+
 What was not run
 ----------------
 

@@ -4,7 +4,7 @@ Leatherback-RFS is a relay frame scheduler for an orbiter payload, built as a fu
 
 ![The assembled chip around core run 030](runs/030_chip.png)
 
-The design is signed off on run 031 (record 029), one `make -k signoff` in a clean clone with an empty build folder at commit `8de5e2d`. It built both levels from synthesis to GDS, ran both sign-offs and every own check in 151 minutes, and ended in SIGNOFF PASS at both levels, the core with 30 checks passed and the chip with 31, with every own check passing. Timing passes at every corner in both modes (core setup +0.317 ns, worst hold +0.068 ns), and every slack stays positive with the core's metal fill counted (+0.007 ns of setup). The layout is that of the RTL after three mends (CRC-32 preset, PLCW frames without pages, resend of frames cut by a transmit reset). Run 029 first laid it out and failed only `record`, the chip's `levels`, which follows from it, and `make clock-slew` on the `clk_half` divider's output net. Run 030 added the ECO stage's divider step on that layout, and run 031 repeated the whole layout with the same files and figures as run 030. Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) stands on run 028, with the RTL before the mends.
+The design is signed off on run 031 (record 029), one `make -k signoff` in a clean clone with an empty build folder at commit `8de5e2d`. It built both levels from synthesis to GDS, ran both sign-offs and every own check in 151 minutes, and ended in SIGNOFF PASS at both levels, the core with 30 checks passed and the chip with 31, with every own check passing. Timing passes at every corner in both modes (core setup +0.317 ns, worst hold +0.068 ns), and every slack stays positive with the core's metal fill counted (+0.007 ns of setup). The layout is that of the RTL after three mends (CRC-32 preset, PLCW frames without pages, resend of frames cut by a transmit reset). Run 029 first laid it out and failed only `record`, the chip's `levels`, which follows from it, and `make clock-slew` on the `clk_half` divider's output net. Run 030 added the ECO stage's divider step on that layout, and run 031 repeated the whole layout with the same files and figures as run 030. `signoff run --release` also ends in SIGNOFF PASS at both levels on run 031, which is release 1.3 ([doc/release_1_3.rst](doc/release_1_3.rst)).
 
 ## RTL freeze
 

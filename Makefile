@@ -37,7 +37,7 @@ ci:
 # SIGN-OFF
 # Both levels from the sources to GDS, the command at each level, then the
 # project's own checks. make -k runs every part and reports each failure.
-OWN_CHECKS = check-floorplan-final scan-shift reset-x first-word chip-tm2 flat-timing fill-timing clock-slew board-sheet views-table pad-list
+OWN_CHECKS = check-floorplan-final scan-shift reset-x first-word antenna-gds chip-tm2 flat-timing fill-timing clock-slew board-sheet views-table pad-list
 
 signoff: core-signoff core-views chip-signoff $(OWN_CHECKS)
 

@@ -94,3 +94,18 @@ $(foreach case,bare fill,$(foreach mode,func shift,$(foreach corner,slow fast,\
 $(FILL_SESSIONS): fill-timing-%:
 	@$(call fill_session,time,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*))) \
 	  > $(FILL_DIR)/$(subst -,_,$*).log 2>&1; status=$$?; grep '^FILL' $(FILL_DIR)/$(subst -,_,$*).log; exit $$status
+
+# ANTENNA ON THE GDS
+# The kit's antenna rules on the core's filled GDS, which holds the SRAMs'
+# own wiring and gates, with a driver or diode counted only from the metal
+# layer that joins it (scripts/antenna_gds). sign-off's antenna check reads
+# the routed database, where a macro is its LEF abstract. The run takes
+# over half an hour.
+ANTENNA_GDS ?= $(CORE_RESULTS)/leatherback_core_filled.gds
+ANTENNA_DIR ?= build/antenna-gds
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-gds
+
+antenna-gds:
+	scripts/antenna_gds/antenna_gds.sh $(ANTENNA_GDS) leatherback_core $(ANTENNA_DIR) $(ANTENNA_THREADS)

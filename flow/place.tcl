@@ -34,6 +34,53 @@ if {[$block findInst pin_diode_0] eq "NULL"} {
   global_connect
 }
 
+# MACRO DIODES
+# An SRAM input's gate already carries up to 41% of the antenna limit in the
+# macro's own wiring, and the kit's rule counts a driver only from the metal
+# layer that joins it to the gate. Every SRAM input driven by a cell gets a
+# diode beside the pin, and so does every gate that an SRAM output drives,
+# so that the diode joins the net on Metal2 and no later route can move the
+# fault to another net. Tied inputs already have their tie cell beside the
+# pin. Clock pins get none, as above.
+if {[$block findInst macro_diode_0] eq "NULL"} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} { lappend gates $load }
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      if {[sta::is_clock [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]} continue
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} { lappend gates $iterm }
+    }
+  }
+  set index 0
+  foreach gate $gates {
+    set inst [odb::dbInst_create $block $diode macro_diode_$index]
+    [$inst findITerm A] connect [$gate getNet]
+    set box [$gate getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  utl::info FLW 778 "Placed $index diodes at SRAM inputs and at the gates that SRAM outputs drive."
+  detailed_placement
+  global_connect
+}
+
 # CHAIN HEADS
 # Port buffering leaves each chain head's scan input on the pin's own net,
 # beside the buffer that now drives its data input. It is moved behind the

@@ -68,6 +68,71 @@ detailed_placement
 estimate_parasitics -placement
 detour_clock_nets [ord::get_db_block] clock_detour
 
+# FORWARDED CLOCKS
+# The flops of txa_clk and txb_clk stand beside the clk_half divider, up to
+# 1.8 mm from their ports. The timer counts the path from flop to port as
+# data, so no repair holds it to the clock-path limit. Each path is built
+# here instead: a buffer beside the flop, repeaters round the macros, and a
+# port buffer beside the pin for the output load, all sg13g2_buf_8 or larger.
+set block [ord::get_db_block]
+set forward_count 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] ne "output"} continue
+    set port [get_full_name $source]
+    set bterm [$block findBTerm $port]
+    set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+    if {![string match sg13g2_buf* [[$port_buffer getMaster] getName]]} {
+      utl::error FLW 791 "$port is driven by [$port_buffer getName], not a port buffer."
+    }
+
+    # Repair buffers between flop and port buffer go.
+    set between {}
+    set driver [[[$port_buffer findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      lappend between [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+      utl::error FLW 792 "No flop drives the forwarded clock $port."
+    }
+    if {[llength $between]} {
+      remove_buffers {*}[lmap inst $between {$inst getName}]
+    }
+
+    # Port buffer beside the pin
+    if {![replace_cell [$port_buffer getName] sg13g2_buf_8]} {
+      utl::error FLW 796 "[$port_buffer getName] at $port cannot take sg13g2_buf_8."
+    }
+    set pin_box [$bterm getBBox]
+    $port_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $port_buffer setPlacementStatus PLACED
+
+    # Repeaters, then the flop's own buffer
+    set load [$port_buffer findITerm A]
+    lassign [iterm_point $driver] x0 y0
+    lassign [iterm_point $load] x1 y1
+    lassign [clock_path $x0 $y0 $x1 $y1] points free
+    if {!$free} {
+      utl::warn FLW 793 "No path round the macros from [[$driver getInst] getName] to $port."
+    }
+    set name forward_$port
+    buffer_path $load $points $name
+    set first NULL
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match ${name}_* [[$iterm getInst] getName]]} { set first $iterm }
+    }
+    if {$first eq "NULL"} { set first $load }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $first] -location [list $x0 $y0] \
+      -buffer_name ${name}_0 -net_name ${name}_0_net
+    utl::info FLW 794 [format "Forwarded clock %s: %d repair buffers replaced by %d repeaters on a %.0f um path." \
+      $port [llength $between] [expr {[llength [path_sites $points]] + 1}] [path_length $points]]
+    incr forward_count
+  }
+}
+if {!$forward_count} { utl::error FLW 795 "No forwarded clock found on an output port." }
+detailed_placement
+
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_taps.tcl]
 
 # CLK_HALF DIVIDER TREE

@@ -89,11 +89,18 @@ if {![dict size $limits]} {
 }
 
 # CLOCK NETWORK
-# Top-level ports are left out. Their slews come from the SDC's driving cell
-# and output load, which stand in for the chip around the core.
+# The core's ports count as well. An input's slew comes from the SDC's
+# driving cell, and a forwarded clock's from the core's own driver into the
+# SDC's output load.
 set pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin]} {
+    lappend pins $pin
+  }
+}
+foreach port [get_ports *] {
+  set pin [sta::find_pin [get_full_name $port]]
+  if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
     lappend pins $pin
   }
 }
@@ -140,6 +147,37 @@ if {$mode eq "func"} {
   }
   if {![dict size $source_pins]} {
     fail "no path from the clk_half divider to its clock gates"
+  }
+}
+
+# FORWARDED CLOCK PATHS
+# A clock generated on an output port is data to the timer from its flop to
+# the port. The pins of the buffers between, and the flop's output, are held
+# to that clock's limit.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] ne "output"} continue
+    set clock_name [get_name $clock]
+    if {![dict exists $limits $clock_name]} {
+      fail "clock $clock_name has no clock-path transition limit"
+    }
+    set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    set driver [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction==output"]
+    set walked 0
+    while {[llength $driver] == 1} {
+      set inst [get_cells -of_objects $driver]
+      lappend pins $driver
+      dict set source_pins [get_full_name $driver] [dict get $limits $clock_name]
+      incr walked
+      if {![regexp {^sg13g2_(buf|inv)} [get_property $inst ref_name]]} break
+      set input [get_pins -of_objects $inst -filter "direction==input"]
+      lappend pins $input
+      dict set source_pins [get_full_name $input] [dict get $limits $clock_name]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    }
+    if {!$walked} {
+      fail "no driver found for the forwarded clock [get_full_name $source]"
+    }
   }
 }
 

@@ -145,8 +145,11 @@ set dout_limit 50.0
 proc dout_register {net} {
   while {$net ne "NULL"} {
     set loads {}
+    # The antenna diode beside the register is not a load.
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lappend loads $iterm
     }
     if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return NULL }
     set load [lindex $loads 0]

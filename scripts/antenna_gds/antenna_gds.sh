@@ -19,6 +19,9 @@ for file in "$gds" "$decks/antenna.drc"; do
   fi
 done
 mkdir -p "$build"
+# KLayout takes a relative report path from the layout's folder.
+build=$(realpath "$build")
+gds=$(realpath "$gds")
 rm -f "$build/antenna.lyrdb"
 
 # STRICT DECK

@@ -171,6 +171,8 @@ Two sessions of their own follow the tree step. ``flow/shift_hold.tcl`` loads th
 
 The transmit outputs get no hold repair in the flow. With both corners loaded, the forwarded clocks take the slow corner's latency at the fast one, so the flow reads a hold miss there that sign-off does not (flat timing of run 018: 1.71 ns of hold at the pins), and hold repair at global routing stalled on ``txa_start`` for 1,300 iterations in run 018.
 
+Each forwarded clock leaves the core on a path that ``flow/post_cts.tcl`` builds after the clock paths round the macros. The flops of ``txa_clk`` and ``txb_clk`` take the divider's output, so they stand beside the divider, about 1.9 mm and 0.4 mm from their ports. The timer counts the path from flop to port as data, so repair would hold it to the data limit of 0.75 ns alone, and port buffering leaves the port's buffer at ``sg13g2_buf_1`` wherever the placer puts it. The step takes out the repair buffers on the path, sizes the port buffer to ``sg13g2_buf_8`` and puts it beside the pin, where it drives the 0.1 pF output load, and joins it to the flop through a ``sg13g2_buf_8`` beside the flop and repeaters every 250 um on the shortest path round the macros (``FLW-0794``). ``make clock-slew`` holds the core's clock ports and every pin of these paths to the clock-path limit.
+
 After the taps, ``repair_design`` runs once more with the case on ``test_mode`` lifted, since the net reaches every test clock mux and reset bypass and its case hides it from repair (2.21 ns of slew at a cloned mux's select in run 018).
 
 Scan
@@ -487,6 +489,8 @@ Signals are routed on Metal2 to Metal5 with tracks of 0.48 um across and 0.42 um
 The repair at global routing works on the global router's parasitics, which read low against extraction. In run 017 it mended 366 slew misses, and sign-off on the extracted layout found 1,476 pins over the 0.75 ns limit, nine in ten of them under 1.17 ns. ``flow/grt_margins.tcl`` therefore has it repair slew and capacitance to 80% of their limits. Its setup repair also strung 58 single-fanout buffers from ``u_clocks.port_enable[2]`` toward ``u_ingress_host`` (-2.46 ns at sign-off), so ``flow/grt_chains.tcl`` takes every such chain out again after it, and repairs slew and setup once more.
 
 Every input pin of the core has an antenna diode (``sg13g2_antennanp``) placed beside it after placement (``flow/place.tcl``), and the core's abstract gives its diffusion area on the pin. At the chip the wires from the pads reach the core's pins on Metal3 and Metal4 over up to 730 um, and without the diode the antenna rule counted them against the gate area inside the core alone (the receive B data inputs at a cumulative ratio of 513 against 200 in the chip around run 017).
+
+Every SRAM input that a cell drives, clock pins apart, and every register input that an SRAM output drives also has a diode beside it, placed in the same step. The kit's antenna rule counts the macro's own wiring against the gate inside it, up to 41% of the limit, and a driver or diode protects a gate only from the metal layer on which it joins the net. A diode beside the pin joins on Metal2, the layer of the SRAM pins, so the route above it no longer counts against the gate, whichever way the router takes. Tied inputs (byte masks, BIST and delay pins) have their tie cell beside the pin, which joins in the same way. ``make antenna-gds`` runs the kit's antenna deck on the core's filled GDS, which holds the SRAMs' wiring and gates, with every driver and diode counted only from the layer that joins it. The routed database that sign-off's antenna check reads has the SRAMs as abstracts, so it does not see that wiring.
 
 The placer's timing mode is off, because global placement aborts with it in the timer's required-time search (run fpA of record 016, and trial 027p under Placement), so timing is repaired after placement instead.
 

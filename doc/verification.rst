@@ -576,9 +576,13 @@ These checks are the project's own. Sign-off does not make them. Each was run on
      - run 018: negative slack inside the core only (func setup -1.110 ns, hold -0.365 ns slow; shift hold -1.522 ns slow); the sheet shows every interface within its budget at both corners
      - a missing or unannotated SPEF, a table counted from the mean clock arrival, an edited input delay: each fails. The first real run also stopped on the clock tree's dummy loads and on the transmit outputs left unclocked, both mended (record 012)
    * - ``clock-slew``
-     - reads the slew at every pin of the routed core's clock network (buffers, inverters, clock gates, muxes and every register and SRAM clock pin, and in ``func`` the buffers from the ``clk_half`` divider to its gates) with sign-off's parasitics, in both modes at each corner, against the SDC's clock-path limit of 0.20 ns, and fails where one is over
-     - fails on run 018: 80 of 14,741 pins over at the slow corner, all at the inputs of tap and wire buffers (worst 1.29 ns); run 017 had 46 of 13,759
-     - the routed core of run 012 with its sign-off parasitics: 411 pins over the limit at the typical corner (worst 1,041 ps), 618 at the slow corner, exit 2. With a limit of 5 ns read from a scratch copy of the constraints it passes with the same slews, and a missing SPEF, database or limit each fails
+     - reads the slew at every pin of the routed core's clock network (buffers, inverters, clock gates, muxes, every register and SRAM clock pin and the core's clock ports, and in ``func`` the buffers from the ``clk_half`` divider to its gates and each forwarded clock's path from its flop to its port) with sign-off's parasitics, in both modes at each corner, against the SDC's clock-path limit of 0.20 ns, and fails where one is over
+     - fails on run 018: 80 of 14,741 pins over at the slow corner, all at the inputs of tap and wire buffers (worst 1.29 ns); run 017 had 46 of 13,759; run 032: 1 of 15,194 over at the slow corner in both modes (0.2032 ns at ``eco_clock_1_118297/A``), the forwarded clock ports at 0.097 ns
+     - the routed core of run 012 with its sign-off parasitics: 411 pins over the limit at the typical corner (worst 1,041 ps), 618 at the slow corner, exit 2. With a limit of 5 ns read from a scratch copy of the constraints it passes with the same slews, and a missing SPEF, database or limit each fails. Run 032's final database with the ``txa_clk`` port buffer set back to ``sg13g2_buf_1``: 640.3 ps at ``txa_clk`` and at the buffer's output, which the check read from run 032 on
+   * - ``antenna-gds`` (``scripts/antenna_gds``)
+     - runs the kit's antenna deck on the core's filled GDS, which holds the SRAMs' wiring and gates, changed so that a driver or diode counts only from the metal layer that joins it to the gate, and fails on any gate over a limit
+     - run 032: 2 gates of one cell input at 200.2 against 200 on Metal4, none at an SRAM; the first try of the run wrote no report, since KLayout took its relative path from the layout's folder, and failed on the missing file
+     - two 0.2 um2 gates with 200 um of Metal2 each, the second with a diode joined only through Metal3 (``tests/cases/antenna_gates.py``): both gates fail at 401.8, exit 1, where the kit's own deck fails only the first; a report cut short or unreadable fails
    * - ``first-word`` (``tb/first_word_runs.sh``)
      - builds the bench as sign-off does, with the grant-to-first-word monitor bound into the three egress streams, and runs the eleven runs
      - all eleven pass, ``FIGURE first_word_cycles 6`` (``build/hT-first-word-4``)

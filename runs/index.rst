@@ -357,3 +357,13 @@ Each row is one run of the core flow or the bench, read at the last stage it rea
      - 0 (drc), 0 routing violations
      - 1.148
      - :doc:`029_rtl_mend`
+   * - diodes beside the SRAMs and forwarded clock paths to the ports; placement, tree and ``make -k signoff`` from routing in an empty build folder, then ``--record`` at both levels (run 032)
+     - 4
+     - both levels to GDS, both sign-offs and own checks; core ``record``, chip ``record`` and ``levels``, ``clock-slew`` (0.2032 ns) and ``antenna-gds`` (200.2) failed; SIGNOFF PASS at both levels with ``--record``
+     - +0.392 (sign-off, func)
+     - 0.0
+     - +0.062 func fast, +0.202 func slow; +0.051 shift fast (sign-off)
+     - 0
+     - 0 (drc), 0 routing violations
+     - 1.149
+     - :doc:`032_antenna_forwarded_clocks`
